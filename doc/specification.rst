@@ -78,9 +78,10 @@ number, and the closing conditions are ignored outside ``COLLECT``.
 While the intake is in ``COLLECT``, an own beat whose frame number differs from
 the frame being collected means that the end of that frame was lost, for
 example while an instance above was in reset. The collection is then restarted
-with that beat: the fill and candidate counts are cleared, samples of the old
-frame still in the pipeline are discarded, and the new frame is collected. No
-fit runs for the lost frame.
+with that beat: the fill and candidate counts, the phase counters, the
+dropped-candidate count and the dropped-beat flag are cleared, samples of the
+old frame still in the pipeline are discarded, and the new frame is collected.
+The previous frame's counts P_s are kept. No fit runs for the lost frame.
 
 Clocks, resets and modes
 ------------------------
@@ -156,7 +157,10 @@ A beat is own when ``bus_in_valid`` is 1 and ``bus_in_pair`` equals
 31:24. Luma is not used by the block. The tap keeps pixels 0, 2, 4 and 6, in
 that order, over four cycles. An own beat that arrives while the tap still
 holds pixels of the previous own beat (less than four cycles after it) is
-dropped whole, and the frame's status word records it.
+dropped whole, and the frame's status word records it. Such a beat still
+starts or restarts a collection by its frame number, but its pixels, its place
+in the row count and its closing conditions are ignored. The tap counts own
+beats in every state except ``INIT``.
 
 A kept pixel is passed on when all of the following hold, with the row being
 ``bus_in_row`` of its beat:
@@ -475,10 +479,10 @@ zero of the same sign. Infinities follow IEEE 754, and every NaN result is
 - ``fadd(a, b)``, ``fsub(a, b)`` = ``fadd(a, -b)``, ``fmul(a, b)``,
 - ``frecip(a)``: 1/a correctly rounded (1/0 is infinity of the sign of 0),
 - ``fconv(n, e)``: the integer n (up to 51 bits, signed) times 2^-e, rounded
-  once,
+  once (fconv(0, e) is +0),
 - ``fge(a, b)`` and ``flt(a, b)``: a >= b and a < b as ordered numbers
-  (false with a NaN),
-- ``fabs``: the sign cleared.
+  (false with a NaN, subnormal inputs taken as zero),
+- ``fabs``: bit 31 cleared, so a NaN stays a NaN.
 
 The model uses exactly this list of operations in exactly the order below,
 so that the solver's results are bit-exact.
@@ -538,7 +542,9 @@ Passes. The first pass uses the predicted coefficients; pass n + 1 uses q
 from the solution x of pass n. Pass n is converged when, for every k,
 ``flt(fabs(fsub(x[k], xp[k])), CONV_THRESH)`` holds, where xp is the previous
 solution (the prior mean m for the first pass). A threshold of 0 never
-converges. The fit ends after the converged pass or after pass 4.
+converges. The fit ends after the converged pass or after pass 4. The header's
+converged flag is 1 whenever the last pass run met the threshold, pass 4
+included.
 
 State check. The new state is the last solution x as mean and invD as
 variance. It is accepted when every mean and variance is finite and every

@@ -1,0 +1,94 @@
+# kit
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_128x64.lef]
+
+# LVT first, since the first library sets the time unit. The RVT buffers are
+# read only for the port driver that the constraints name.
+proc corner_libs {corner} {
+  global lib_dir
+  set libs {}
+  foreach vt {LVT SLVT} {
+    foreach group {SIMPLE INVBUF AO OA SEQ} {
+      lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+    }
+  }
+  lappend libs {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+  lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
+  return $libs
+}
+set slow_libs [corner_libs SS]
+
+# cells kept out of synthesis and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_ASAP7_75t_R}
+
+# constraints
+set sdc_func constraints/norfork_rpt_func.sdc
+
+# floorplan
+set target_utilization 0.62
+set target_aspect 1.4
+set site asap7sc7p5t
+set core_margin 1.08
+
+# The die height is a multiple of this step, so that the M8 grid pitch
+# (a ninth of the height) stays on the M8 track grid of 0.080 um.
+set height_step 2.16
+set m8_straps_per_height 9
+
+# Cell area that sizes the core, from the first placed run. Empty takes the
+# synthesized area with the scan and repair growth below.
+set sizing_cell_area_um2 ""
+set placed_growth 1.12
+
+set bank_channel 10.0
+
+# bus pipeline registers of each flop row, by their RTL names
+set bus_rows {north u_bus.north_* middle u_bus.middle_* south u_bus.bus_out_*}
+set bus_column_width 30.0
+set bus_pin_layer M5
+set bus_pin_pitch 0.096
+set side_pin_layer M4
+set side_pin_pitch 0.192
+set macro_halo 1.08
+
+# power grid
+# Strap offsets count from the core's lower left corner, and each strap pair
+# is VDD then VSS, one width plus spacing apart.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m5_offset 1.0
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m6_offset 1.0
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 21.6
+set m7_offset 4.0
+set m8_width 1.6
+set m8_spacing 1.6
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch 21.6
+set m9_offset 8.0
+set sram_m5_width 0.12
+set sram_m5_spacing 0.072
+set sram_m5_pitch 2.16
+set sram_m5_offset 0.5
+
+# placement
+set place_density 0.72
+set signal_layers M2-M7
+set clock_layers M4-M7
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L

@@ -3,7 +3,7 @@ include tools/tools.mk
 TOP := norfork_rpt
 BUILD := build/flow
 THREADS ?= 8
-LANES ?= 4
+LANES ?= 2
 
 RTL := rtl/norfork_pkg.sv $(filter-out rtl/norfork_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

@@ -1,5 +1,5 @@
 module norfork_rpt #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         ring_clk,

@@ -39,3 +39,11 @@ first two-lane placement, before the bands, read +23.4 ps. The first two-lane
 synthesis gave 97,751 cells; the figures above are from a later synthesis of
 slightly changed RTL. The lane count is fixed in the RTL and the
 Makefile (``LANES``), and the flow takes either without change.
+
+``LANES`` is set to 2 from here on, in the RTL's default and in the
+Makefile. The specification takes the lane count whose first synthesis
+comes nearest the 84,000-cell estimate, and 97,831 cells is nearer than
+152,043. Two lanes also keep the design inside the size that the sign-off
+command runs on this machine (about 110,000 cells). The latency bound at two
+lanes is 31,200 cycles. The four-lane build stays available as
+``make place LANES=4 BUILD=build/flow_lanes4`` for the latency comparison.

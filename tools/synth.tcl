@@ -26,7 +26,8 @@ read_sdc -read_dir /opt/signoff $sdc_func
 # instantiated clock gates stay as written
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
-synthesize -effort medium
+# the stages beside the netlist guide the equivalence proof
+synthesize -effort medium -stages [file dirname $netlist]/stages
 write_verilog $netlist
 
 report_design_area

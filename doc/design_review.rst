@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second set of cases was worked through the plan later. Each finding
+below names the failing case, its severity, the fix that the specification
+now carries, and the testbench run or flow check that covers it. Bench runs
+are named as in the testbench description (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A beat passes three flop rows, so it leaves in cycle n+3, not n+2 as
+       first stated.
+     - serious
+     - Three cycles port to port for every bit, two edges from the north
+       row's capture to the south row's launch.
+     - bench run ``bus`` (every bit, every cycle); a netlist count of three
+       flops on every bus bit (open, see below)
+   * - R2
+     - A band that ends above the last row is seen to end only at the next
+       row, 1,120 cycles of blanking later, which breaks the latency bound.
+     - serious
+     - The intake closes on the ``BEATS_PER_ROW``-th own beat of row
+       ``BAND_LAST``, on ``bus_in_eof`` or on a row past the band.
+     - bench runs ``workload`` (latency figure with 1080p-like blanking) and
+       ``intake``
+   * - R3
+     - All lanes reach a segment end together and their 14 words stall on the
+       single-port moment store.
+     - serious
+     - A holding set a lane drains during the next segment; the pass
+       overhead counts the fill and the last flush.
+     - bench run ``workload`` at four lanes; the two-lane build's latency
+       run (open, see below)
+   * - R4
+     - Keeping the first 512 candidates fills a near bank from its far edge,
+       and its moment block is nearly rank one.
+     - serious
+     - Every k-th candidate with k from the previous frame's count.
+     - model assertion on the stored spread and bench run ``stride``
+   * - R5
+     - Closed clock gates in the reset state keep synchronous resets from
+       reaching gated flops.
+     - serious
+     - The internal reset forces every gate enable on and lasts four cycles
+       past the synchronizer.
+     - bench run ``clk_reset``; the four-state reset simulation (open)
+   * - R6
+     - The Kalman state in SRAM is undefined after reset, and a zero pivot
+       spreads NaN into the state.
+     - serious
+     - Initialization of all 19 state words after every clk reset, a pivot
+       floor, and a state check that keeps the prior and flags the packet.
+     - bench runs ``sparse`` (rank-deficient segment) and ``clk_reset``;
+       gate-level runs from random memory contents in sign-off
+   * - R7
+     - With ``prof_ready`` low the prediction either waits or overwrites
+       unsent words, and a reset leaves a packet without its last word.
+     - serious
+     - An own 21-word buffer in the emitter, drops counted in the next
+       header, a start code in word 0.
+     - bench runs ``backpressure`` and ``clk_reset``
+   * - R8
+     - A ring reset in mid-packet makes a node read a data byte as a hop
+       count.
+     - serious
+     - Discard up to the end of the broken packet, gap-free packets, writes
+       into shadows only.
+     - bench run ``ring_reset``
+   * - R9
+     - One register copy mixes old and new configuration, and loses a
+       commit made during a clk reset.
+     - serious
+     - Active copy in the clk domain, loaded at frame boundaries by
+       handshake; ego motion latched at the close; reload after a clk reset;
+       commit refused during a clk reset.
+     - bench runs ``ring`` and ``clk_reset``
+   * - R10
+     - A reset released in mid-band gives a profile from the near rows only,
+       sent as a normal one.
+     - minor
+     - Collection starts only at a new frame; the first profile after a
+       reset is flagged.
+     - bench run ``clk_reset``
+   * - R11
+     - At the seam the two instances' trees split at the SoC pins, so hold
+       fails at FF.
+     - serious
+     - Port rows balanced within 10 ps of the mean arrival and equal delay
+       cells on every input bit.
+     - seam check of two abutted instances from the views (open, needs the
+       routed block)
+   * - R12
+     - The lane's arithmetic needs 16,000 to 18,500 cells, so the block is
+       near 100,000 cells.
+     - serious (estimate)
+     - Cell count at the first synthesis decides ``LANES``.
+     - first synthesis record in runs/
+   * - R13
+     - The ``prof_*`` budget of 420 ps looked unmeetable with 380 ps of
+       insertion.
+     - none
+     - Not a fault: port budgets count from the mean clock arrival.
+     - sign-off port budgets
+   * - S1
+     - Segment 0 full and segment 1 with 6 samples: the lane copies
+       segment 1's sums over segment 0's before they have drained.
+     - serious
+     - Every segment occupies its lane for at least 14 x ``LANES`` slots,
+       padded with weight 0, and the holding sets drain round robin.
+     - bench run ``sparse``, compared word for word with the model
+   * - S2
+     - After a fit the intake reopens in the same frame, closes at once on a
+       row past the band and fits empty banks again.
+     - serious
+     - Collection starts only at an own beat whose frame number differs
+       from the one that closed; closing conditions count only in a
+       collection; k is at least 1.
+     - bench run ``intake`` (exactly one profile a frame)
+   * - S3
+     - A load copies half of a committed set and half of the next one that
+       the host is writing.
+     - serious
+     - A commit copies the shadows into a committed set that stays frozen
+       until the clk domain acknowledges it; loads and reloads read only that
+       set; a commit while one is pending is refused.
+     - bench runs ``ring`` and ``clk_reset``
+   * - S4
+     - Nodes leaving reset with the ring idle each discard the next good
+       packet.
+     - serious
+     - The discard ends at the first cycle with ``ring_in_valid`` low.
+     - bench run ``ring_reset``
+   * - S5
+     - The state is initialized from the shadows' reset values before the
+       host has configured the block.
+     - serious
+     - After a clk reset the intake stays in ``INIT`` until a committed
+       configuration has loaded, then the state is initialized.
+     - every bench run (configuration written after both resets); bench
+       run ``clk_reset``
+   * - S6
+     - An instance above in reset hides the end of a frame, and the intake
+       merges two frames.
+     - serious
+     - An own beat of a new frame number during a collection restarts the
+       collection.
+     - bench run ``intake``
+
+Open items: the netlist count of bus flops, the two-lane latency build, the
+four-state reset simulation and the seam check are not yet written. They stand
+in ``signoff/pending`` until they run.

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+puts [join $slow_libs \n]

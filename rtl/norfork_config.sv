@@ -1,0 +1,110 @@
+module norfork_config
+  import norfork_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        cfg_req,
+  input  cfg_t        committed_cfg,
+  output logic        cfg_ack,
+  input  logic        ego_req,
+  input  logic [15:0] committed_ego,
+  output logic        ego_ack,
+  output logic        reload_req,
+
+  input  logic        load_allowed,
+  input  logic        close,
+
+  output cfg_t        cfg,
+  output logic        cfg_valid,
+  output logic [15:0] ego_dist
+);
+
+  // crossings from the ring domain
+  logic cfg_req_sync;
+  logic ego_req_sync;
+
+  norfork_sync u_sync_cfg_req (
+    .clk (clk),
+    .rst (rst),
+    .d   (cfg_req),
+    .q   (cfg_req_sync)
+  );
+
+  norfork_sync u_sync_ego_req (
+    .clk (clk),
+    .rst (rst),
+    .d   (ego_req),
+    .q   (ego_req_sync)
+  );
+
+  // configuration load
+  logic load;
+
+  assign load = cfg_req_sync & ~cfg_ack & load_allowed;
+
+  // the committed set is held still by the ring domain from before the
+  // request rises until the acknowledge is seen, so it is sampled here
+  // without a synchronizer.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      cfg <= committed_cfg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_ack <= 1'b0;
+    end else if (load) begin
+      cfg_ack <= 1'b1;
+    end else if (!cfg_req_sync) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_valid  <= 1'b0;
+      reload_req <= 1'b1;
+    end else if (load) begin
+      cfg_valid  <= 1'b1;
+      reload_req <= 1'b0;
+    end
+  end
+
+  // ego motion
+  logic        ego_take;
+  logic [15:0] next_ego;
+
+  assign ego_take = ego_req_sync & ~ego_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ego_ack <= 1'b0;
+    end else if (ego_take) begin
+      ego_ack <= 1'b1;
+    end else if (!ego_req_sync) begin
+      ego_ack <= 1'b0;
+    end
+  end
+
+  // both ego registers start from 0 after a clk reset, because the
+  // prediction reads ego_dist after every fit and an ego commit need not
+  // come before the first one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_ego <= 16'd0;
+    end else if (ego_take) begin
+      next_ego <= committed_ego;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ego_dist <= 16'd0;
+    end else if (close) begin
+      ego_dist <= next_ego;
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+module norfork_sram_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeram_256x64 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (en)
+  );
+
+  // read data register next to the macro
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    read_pending <= en & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule

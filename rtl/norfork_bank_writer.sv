@@ -1,0 +1,159 @@
+module norfork_bank_writer #(
+  parameter int EPOCH_BITS = 3
+) (
+  input  logic                                      clk,
+  input  logic                                      rst,
+  input  logic                                      in_valid,
+  input  logic [3:0]                                in_segment,
+  input  logic [31:0]                               in_sample,
+  input  logic [EPOCH_BITS-1:0]                     in_epoch,
+  input  logic [EPOCH_BITS-1:0]                     epoch,
+  input  logic                                      collect_begin,
+  input  logic                                      flush_next,
+  output logic [norfork_pkg::SEGMENTS-1:0]          bank_wr_en,
+  output logic [norfork_pkg::SEGMENTS-1:0][7:0]     bank_wr_addr,
+  output logic [norfork_pkg::SEGMENTS-1:0][63:0]    bank_wr_data,
+  output logic [norfork_pkg::SEGMENTS-1:0][9:0]     fill,
+  output logic [13:0]                               stored_total,
+  output logic [15:0]                               dropped_total
+);
+
+  localparam int SEGMENTS = norfork_pkg::SEGMENTS;
+
+  // candidates of the current epoch only
+  logic                take;
+  logic [SEGMENTS-1:0] hit;
+  logic [SEGMENTS-1:0] kept;
+  logic [SEGMENTS-1:0] store;
+  logic [SEGMENTS-1:0] full_drop;
+
+  assign take = in_valid & (in_epoch == epoch);
+
+  // the flush is registered once a segment to split its fanout
+  logic [SEGMENTS-1:0] flush;
+  logic                flush_upper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush       <= '0;
+      flush_upper <= 1'b0;
+    end else begin
+      flush       <= {SEGMENTS{flush_next}};
+      flush_upper <= flush_next;
+    end
+  end
+
+  // per-segment state
+  logic [15:0] count [SEGMENTS];
+  logic [6:0]  stride_less [SEGMENTS];
+  logic [6:0]  phase [SEGMENTS];
+  logic [29:0] half [SEGMENTS];
+  logic [29:0] upper;
+  logic [29:0] sample;
+
+  // bits 15:14 of a sample are 0, because z stays below 16384
+  assign sample = {in_sample[31:16], in_sample[13:0]};
+
+  for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment
+    logic [15:0] count_less;
+
+    assign hit[s]       = take & (in_segment == 4'(s));
+    assign kept[s]      = hit[s] & (phase[s] == 7'd0);
+    assign store[s]     = kept[s] & ~fill[s][9];
+    assign full_drop[s] = kept[s] & fill[s][9];
+    assign count_less   = count[s] - 16'd1;
+
+    // counts, phase and fill
+    always_ff @(posedge clk) begin
+      if (rst | collect_begin) begin
+        count[s] <= 16'd0;
+        phase[s] <= 7'd0;
+        fill[s]  <= 10'd0;
+      end else if (flush[s]) begin
+        count[s] <= 16'd0;
+        phase[s] <= 7'd0;
+      end else if (hit[s]) begin
+        if (count[s] != 16'hFFFF) begin
+          count[s] <= count[s] + 16'd1;
+        end
+        if (kept[s]) begin
+          phase[s] <= stride_less[s];
+        end else begin
+          phase[s] <= phase[s] - 7'd1;
+        end
+        if (store[s]) begin
+          fill[s] <= fill[s] + 10'd1;
+        end
+      end
+    end
+
+    // stride for the next frame, k - 1 = floor((C - 1) / 512), 0 for C = 0
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stride_less[s] <= 7'd0;
+      end else if (flush[s]) begin
+        if (count[s] == 16'd0) begin
+          stride_less[s] <= 7'd0;
+        end else begin
+          stride_less[s] <= count_less[15:9];
+        end
+      end
+    end
+
+    // first sample of a pair waits here, and is the low half of the word
+    always_ff @(posedge clk) begin
+      if (store[s] & ~fill[s][0]) begin
+        half[s] <= sample;
+      end
+    end
+
+    // bank port
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_wr_en[s] <= 1'b0;
+      end else begin
+        bank_wr_en[s] <= fill[s][0] & (store[s] | flush[s]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_wr_addr[s] <= fill[s][8:1];
+    end
+
+    assign bank_wr_data[s] = {upper[29:14], 2'b00, upper[13:0], half[s][29:14], 2'b00, half[s][13:0]};
+  end
+
+  // one high half serves all banks, because at most one segment completes a
+  // pair in a cycle. a half register changes at the earliest on the edge at
+  // which its bank takes the word, so it still holds the low half then
+  always_ff @(posedge clk) begin
+    if (flush_upper) begin
+      upper <= 30'h00000000;
+    end else begin
+      upper <= sample;
+    end
+  end
+
+  // candidates dropped at full banks
+  always_ff @(posedge clk) begin
+    if (rst | collect_begin) begin
+      dropped_total <= 16'd0;
+    end else if ((full_drop != '0) & (dropped_total != 16'hFFFF)) begin
+      dropped_total <= dropped_total + 16'd1;
+    end
+  end
+
+  // stored samples, two adder stages
+  logic [11:0] quarter_sum [4];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      quarter_sum[g] <= 12'(fill[4*g]) + 12'(fill[4*g+1]) + 12'(fill[4*g+2]) + 12'(fill[4*g+3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_total <= 14'(quarter_sum[0]) + 14'(quarter_sum[1]) + 14'(quarter_sum[2]) + 14'(quarter_sum[3]);
+  end
+
+endmodule

@@ -386,7 +386,7 @@ Gate
 
 The gate evaluates the predicted profile (the coefficients written by the
 last prediction or initialization) and makes the sample a candidate of
-segment s when |r| <= ``GATE_MM``. Samples at or beyond 64 m were dropped
+segment s when ``|r| <= GATE_MM``. Samples at or beyond 64 m were dropped
 before.
 
 Bank writer
@@ -433,7 +433,7 @@ later one). The Tukey biweight is
    w = \min\left(255, \left\lfloor \frac{(256 - x_2)^2}{2^8} \right\rfloor\right)
 
 and w = 0 when a >= ``TUKEY_C``. w is in Q0.8. ``TUKEY_INV`` is the host's
-value of 2^24 / ``TUKEY_C``, so x approximates 256 |r| / ``TUKEY_C``.
+value of 2^24 / ``TUKEY_C``, so x approximates 256 times the magnitude of r over ``TUKEY_C``.
 
 Moments. With g_j = w B_j (23 bits), each segment accumulates
 
@@ -449,7 +449,7 @@ Moments. With g_j = w B_j (23 bits), each segment accumulates
      - sum of g_j h for j = 0 to 3
 
 in 48-bit two's complement. The widths fit 512 of the largest products: g_i
-B_j < 2^8 x 2^15 x 2^15 = 2^38, and |g_j h| <= 255 x 21845 x 32768 < 2^38,
+B_j < 2^8 x 2^15 x 2^15 = 2^38, and the magnitude of g_j h is at most 255 x 21845 x 32768 < 2^38,
 so 512 of them stay within 2^47. The sums are therefore exact, and the order
 of accumulation is free.
 
@@ -588,34 +588,39 @@ intake never wait for ``prof_ready``.
 Latency
 -------
 
+The lanes take 17 cycles of fill, and the solve takes 1,443 cycles for every
+pass and any data (see the solver's microarchitecture below). The figures at
+two lanes apply to the built block.
+
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles at 4 lanes
      - Cycles at 2 lanes
+     - Cycles at 4 lanes
    * - intake drain after the last road-band sample
-     - 64
-     - 64
-   * - one pass on full banks (8,192 / ``LANES``, 24 of fill, last flush of
+     - at most 64
+     - at most 64
+   * - one pass on full banks (8,192 / ``LANES``, 17 of fill, last flush of
        14 x ``LANES`` words)
-     - 2,048 + 24 + 56
-     - 4,096 + 24 + 28
-   * - one solve, at its bound
-     - 3,500
-     - 3,500
+     - 4,096 + 17 + 28
+     - 2,048 + 17 + 56
+   * - one solve
+     - 1,443 (bound 3,500)
+     - 1,443 (bound 3,500)
    * - four passes and solves
-     - 22,512
-     - 30,592
+     - 22,336
+     - 14,256
    * - profile packet
      - 21
      - 21
    * - total against the bound
-     - 22,597 of 23,000
-     - 30,677 of 31,200
+     - 22,421 of 31,200
+     - 14,341 of 23,000
 
 The bound runs from the last road-band sample on ``bus_in`` to the last
-profile word accepted with ``prof_ready`` held high.
+profile word accepted with ``prof_ready`` held high. The testbench measures it
+on a frame with all 16 banks full and four passes.
 
 Memories
 --------
@@ -640,3 +645,673 @@ Memories
 Every SRAM is single-port with one cycle of read latency and sits behind a
 wrapper that registers its read data next to the macro. The kit ships no model
 of fakeram7_128x64, so the project writes its own.
+
+Intake pipeline
+---------------
+
+The intake is one pipeline from the north row of the bus to the bank write
+ports, with a fixed latency in every unit and no stall. Cycle n below is the
+cycle in which an own beat is on the north row outputs, which is one cycle
+after it was on ``bus_in``. All decisions about the beat (own, too close,
+start, restart, close) are taken in cycle n and take effect at the edge that
+ends it. The units register the internal clk reset once more in
+``norfork_intake``, except the valid bits of the bus rows, which take it
+directly.
+
+.. list-table:: Latency of one sample
+   :header-rows: 1
+
+   * - Unit
+     - Stages
+     - In at cycle
+     - Out at cycle
+   * - tap, decode and serializer
+     - 1 + 1
+     - n (beat)
+     - n + 2 + k for pixel k (k = 0 to 3, pixels 0, 2, 4 and 6)
+   * - back-projection
+     - 8
+     - m
+     - m + 8
+   * - gate
+     - 8
+     - m
+     - m + 8
+   * - bank writer
+     - 1
+     - m
+     - m + 1 on the bank write port
+
+Bus pipeline
+~~~~~~~~~~~~
+
+``norfork_bus_pipe`` holds three rows of 280 flops. Only the three valid bits
+have a reset. The tap reads the north row.
+
+Tap
+~~~
+
+In cycle n the tap compares ``north_pair`` with ``PAIR_ID``, tests whether it
+still holds pixels of the last accepted own beat, and derives the events below
+from the reference frame, the row count and the operating state. An accepted
+beat loads its four pixels into a shift register at the end of cycle n, and
+pixel k is checked (confidence, disparity range, non-zero disparity) in cycle
+n + 1 + k. The row test of the band is made once for the beat in cycle n.
+
+.. list-table:: Events of an accepted own beat
+   :header-rows: 1
+
+   * - Event
+     - Condition in cycle n
+     - Effect
+   * - reference
+     - ``ARMED``, no reference yet
+     - the frame becomes the reference, no collection
+   * - start
+     - ``ARMED``, frame differs from the reference
+     - ``COLLECT``, banks cleared in cycle n + 1
+   * - restart
+     - ``COLLECT``, frame differs from the reference
+     - epoch advanced, banks cleared in cycle n + 1
+   * - close
+     - start or ``COLLECT``, and ``bus_in_eof``, a row past the band, or
+       the ``BEATS_PER_ROW``-th beat of row ``BAND_LAST``
+     - ``DRAIN``, ``close`` asserted in cycle n + 1
+
+A beat accepted in cycle n makes every own beat in cycles n + 1 to n + 3 a
+dropped beat, which changes no state other than the frame's drop flag. The
+start and restart beats are collected, and their pixels and closing
+conditions count like those of any other beat of the collection. The row count
+holds at 256, so a row that lost its ``bus_in_sol`` never matches
+``BEATS_PER_ROW`` by wrapping.
+
+Samples carry a 3-bit epoch. Restarts are at least four cycles apart and a
+sample needs 21 cycles from its beat to the bank writer, so at most five
+restarts pass one sample, and an old sample never matches the current epoch.
+
+Back-projection
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - leading zeros l and normalized disparity n, dv = v - ``HORIZON_ROW``
+   * - 2
+     - table entry of n[14:10], t squared, dv times the two bytes of
+       ``BASELINE_MM``
+   * - 3
+     - A1 t and A2 t squared, dv times ``BASELINE_MM``
+   * - 4
+     - R with its clamp at 65535
+   * - 5
+     - ``FOCAL_BASELINE`` and dv ``BASELINE_MM`` times each byte of R
+   * - 6
+     - both products, without the low byte, which no shift keeps
+   * - 7
+     - shifts by 23 - l and 27 - l, drop at z >= 16384
+   * - 8
+     - h = sat16(``CAM_HEIGHT_MM`` - y)
+
+The clamp of z at 65535 is not built, because it changes only samples that
+stage 7 drops.
+
+Gate
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1 to 4
+     - basis of z[9:2] (``norfork_basis``), in parallel with a delay line of
+       the sample
+   * - 4
+     - q of segments s to s + 3 selected from ``coef_q``
+   * - 5
+     - q_j times each half of B_j
+   * - 6
+     - sum of the eight partial products, p = sum >> 15
+   * - 7
+     - r = h - p
+   * - 8
+     - candidate when -``GATE_MM`` <= r <= ``GATE_MM``
+
+Bank writer
+~~~~~~~~~~~
+
+In the cycle a candidate arrives, the writer drops it when its epoch is not
+the current one, and otherwise updates the state of its segment and registers
+the write. The first sample of a pair is held in the segment's half register,
+which is the low half of the bank word. The high half is one register shared
+by all banks, because at most one pair completes in a cycle.
+
+.. list-table:: Segment state
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Cleared
+     - Meaning
+   * - count
+     - 16
+     - reset, start, restart, flush
+     - candidates of this frame, saturating
+   * - stride_less
+     - 7
+     - reset
+     - k - 1 = floor((C - 1) / 512), or 0 when C = 0, loaded at the flush
+   * - phase
+     - 7
+     - reset, start, restart, flush
+     - candidates to skip before the next kept one
+   * - fill
+     - 10
+     - reset, start, restart
+     - stored samples, 0 to 512
+   * - half
+     - 32
+     - none
+     - first sample of the pending pair
+
+The writer keeps k - 1 in place of the previous count P, because P is used for
+nothing else. ``stored_total`` is the sum of the fills, two cycles after them.
+
+Drain and fit
+~~~~~~~~~~~~~
+
+The flush is timed from the close. With the close decoded in cycle n, the
+last pixel of the closing beat reaches the bank writer in cycle n + 21, the
+flush writes the odd words and loads the strides in cycle n + 22, and the
+words are on the write ports in cycle n + 23. ``fit_active`` rises in cycle
+n + 24, together with ``solver_clk_en``, and ``fit_start`` follows in cycle
+n + 26. ``solver_clk_en`` falls in the third cycle after ``init_done`` or
+``fit_done``. ``ARMED`` follows ``fit_done`` in the next cycle, so the
+solver must raise it only after the prediction is written.
+
+Fit lane pipeline
+-----------------
+
+A lane is a single pipeline that takes one sample slot a cycle and never
+stalls. The sequencer steps through the lane's segments in ascending order and
+gives each of them max(F, 14 x ``LANES``) slots. Slot k of a segment is live
+when k < F. A live slot with k even issues a bank read of word k/2, and slot
+k+1 takes the upper half of the same word, which the bank holds until its next
+read. A slot that is not live enters the pipeline as a zero sample and has its
+weight forced to 0, so that it adds exactly 0 to every sum.
+
+The table counts cycles from the cycle in which ``pass_start`` is high (cycle
+0) for slot 0 of the first segment. Slot n of the pass (counted over all the
+lane's segments) is n cycles later in every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Registered result
+   * - 1
+     - sequencer
+     - segment, slot, fill and last slot of the segment
+   * - 2
+     - read
+     - ``bank_rd_en``, ``bank_rd_addr`` and the slot tags (run, live,
+       first, last, half, segment)
+   * - 3
+     - bank
+     - read data inside the bank wrapper
+   * - 4
+     - sample select
+     - bank and half chosen, zero when not live: h and U
+   * - 5 to 8
+     - basis
+     - B_0 to B_3 (the B-spline basis unit, four stages)
+   * - 8
+     - coefficient select
+     - q_s to q_(s+3) of the slot's segment
+   * - 9
+     - profile products
+     - q_j times the low and high bytes of B_j (eight partial products)
+   * - 10
+     - profile sum
+     - p, the upper 18 bits of the 33-bit sum
+   * - 11
+     - residual
+     - a = \|h - p\|, which is at most 65535 because h and p both lie in
+       -32768 to 32767, so the clamp of the Tukey formula never acts
+   * - 12
+     - Tukey partial products
+     - a times the low and high 12 bits of ``TUKEY_INV``, and a >= ``TUKEY_C``
+   * - 13
+     - Tukey product
+     - the 40-bit product
+   * - 14
+     - weight
+     - x = min(255, product / 2^16), then w from a 256-entry table of the
+       Tukey formula, 0 when the slot is not live or a >= ``TUKEY_C``
+   * - 15
+     - weighted basis
+     - g_j = w B_j
+   * - 16
+     - moment partial products
+     - for each of the 14 moments, g_i times the low byte and the upper bits
+       of B_j (or of h, signed)
+   * - 17
+     - accumulators
+     - each sum plus both partial products, modulo 2^48
+   * - 18
+     - holding set
+     - loaded on the last slot of a segment
+
+The B_j and h values are delayed in shift registers to the stages that use
+them (B_j from cycle 9 to cycle 16, h from cycle 5 to cycles 11 and 16).
+
+Accumulators
+~~~~~~~~~~~~
+
+Each accumulator is a one-cycle loop that adds the two partial products of its
+moment to its own sum, which is a row of full adders followed by one 48-bit
+carry-propagate adder. Leaving the last addition of the product to the loop
+saves a 38-bit adder and its register for each of the 14 moments. The first slot of a segment adds to 0 in place of the
+sum, so the accumulators need neither a reset nor an enable. The last slot
+writes the new sum into the holding word of the same moment. Because every
+segment has at least 14 x ``LANES`` slots, first and last never fall on the
+same slot.
+
+Holding set
+~~~~~~~~~~~
+
+The holding set is a shift register of 14 words of 48 bits. Word 0 drives
+``mw_data``, ``mw_addr`` counts from 14 s for segment s, and every cycle with
+``mw_valid`` and ``mw_grant`` both 1 shifts the set by one word. After the
+14th grant ``mw_valid`` falls. The store serves the lanes round robin, so a
+lane that offers a word waits at most ``LANES`` - 1 cycles, and its 14 words
+are taken within 14 x ``LANES`` cycles of the load. The next load comes
+14 x ``LANES`` slots after the last one at the earliest, in the cycle after the
+last possible grant or in the same cycle as that grant. A load in the same cycle
+as a grant takes priority, so no word is lost.
+
+``pass_done`` is cleared by ``pass_start`` and set in the cycle after the last
+word of the lane's last segment is granted.
+
+Pass length
+~~~~~~~~~~~
+
+The last slot of a pass is slot S - 1, with S the sum of the segments' slot
+counts, and it reaches the holding set in cycle S + 17. At ``LANES`` = 4 with
+full banks (S = 2,048), all four lanes load their last holding sets in the
+same cycle, the 56 words drain in 56 cycles, and ``lanes_done`` is first high
+in cycle 2,048 + 17 + 56 = 2,121 after the ``pass_start`` cycle. At
+``LANES`` = 2 the figure is 4,096 + 17 + 28 = 4,141.
+
+Moment store
+------------
+
+The moment store wraps one 256 x 64 SRAM on the ungated ``clk``. Lane writes
+and solver accesses share its single port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - n
+     - ``lane_grant`` is formed from ``lane_valid`` and the lane granted last
+       (combinational)
+   * - n + 1
+     - the granted word and address are registered, the word sign-extended
+       to 64 bits at the SRAM port
+   * - n + 2
+     - the SRAM writes the word
+
+Grants rotate over the lanes, starting after the lane granted last, and at
+most one word is taken a cycle. The solver port goes to the SRAM without a
+register, so that a read of the solver in cycle n returns data in cycle n+2.
+A lane write in flight takes the SRAM port. A solver request in the same cycle
+is then not performed: a write is lost, and a read does not happen, so
+``sol_rdata`` keeps the data of the previous read. The solver must not access
+the store from ``pass_start`` until the cycle after ``lanes_done`` rises.
+
+Solver microarchitecture
+------------------------
+
+The solver is a single-issue machine with one pipelined binary32 multiplier,
+one pipelined binary32 adder and one iterative reciprocal unit. A sequencer
+steps through a fixed program for each phase of the fit and issues at most
+one operation a cycle, in program order. A scoreboard of one busy bit for
+each of the 32 working registers holds an operation back until its operands
+have been written and its destination is no longer pending, so that results
+do not depend on the pipeline depths. Values that outlive the band window are
+kept in ``u_ldlt_store``.
+
+Operations
+~~~~~~~~~~
+
+Every operation reads its operands in the cycle in which it issues. The
+multiplier, the adder and the loads write their result into the register
+file four cycles later, on a shared write port, so that a dependent operation
+issues five cycles after its producer. The reciprocal writes in the first
+cycle after it finishes in which that port is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Function
+     - Issue to dependent issue (cycles)
+   * - ``MUL``
+     - ``fmul(a, b)``
+     - 5
+   * - ``ADD``, ``SUB``
+     - ``fadd(a, b)``, ``fsub(a, b)``
+     - 5
+   * - ``RECIP``
+     - ``frecip(a)``, optionally of ``a`` raised to ``PIVOT_FLOOR`` by
+       ``fge``
+     - 18 or more
+   * - ``LOAD``, ``STORE``
+     - one half of an LDLT store word into a register, or two registers into a
+       word
+     - 5 (load)
+   * - ``MLOAD``, ``MSTORE``
+     - the same on the moment store, with ``INIT_MEAN`` and ``INIT_VAR`` in
+       place of state words past coefficient 18
+     - 5 (load)
+   * - ``QOUT``
+     - q of a register into ``coef_q``
+     - none
+   * - ``CMP``
+     - convergence test of a difference and finiteness of a solution value
+     - none
+   * - ``EMIT``
+     - one kept mean to the emitter
+     - none
+
+The operand registers in front of the two arithmetic units are the first
+pipeline stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Multiplier
+     - Adder
+   * - 0
+     - register read
+     - register read, sign of b inverted for ``SUB``
+   * - 1
+     - four 24 x 6 partial products, exponent sum, special operands
+     - flush, magnitude compare, swap, exponent difference
+   * - 2
+     - sum of the partial products (48 bits)
+     - alignment shift with guard, round and sticky bits
+   * - 3
+     - normalization and rounding
+     - 28-bit sum and leading-zero count
+   * - 4
+     - overflow, flush to zero, NaN, packing
+     - normalization, rounding, flush to zero, packing
+
+The reciprocal unit selects the pivot in its first cycle, sets up the
+divisor and its triple in the second, forms two quotient bits a cycle for 13
+cycles from ``2^50 / m`` (m the 24-bit mantissa) with three comparisons in
+parallel, and rounds in the last cycle. Operands that are zero, infinite, NaN
+or a power of two skip the division.
+
+Assembly
+~~~~~~~~
+
+The assembly reader owns the moment store port during the factorization. For
+row k it reads the moments of ``S[k][o]`` for o = 0 to min(3, k) and then of
+``T[k]``, each group over its segments in ascending order, at most 14 words
+for a row. A 51-bit accumulator adds a group exactly, and the integer is then
+converted by ``fconv`` (scale 38 for the band, 23 for the right-hand side) into
+one of five conversion registers. The reader starts row k + 1 only after the
+program has issued the last operation that reads the conversion registers of
+row k, and the busy bits of those registers keep the program from reading a
+row before it has been converted.
+
+Program
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Rows
+     - Work
+   * - initialization
+     - 0 to 18
+     - state words, prior precision and mean, ``coef_q``
+   * - factorization
+     - 0 to 18, then a closing row
+     - assembly, prior, LDLT with the pivot floor, forward substitution
+   * - back substitution
+     - 18 to 0
+     - x, convergence test, ``coef_q``
+   * - state copy
+     - 0 to 18
+     - x and invD into the state words, only when the state is accepted
+   * - hand-off
+     - 0 to 18
+     - the kept means to the emitter
+   * - prediction
+     - 0 to 18
+     - mean', var', p', ``coef_q``
+
+The factorization keeps four row slots of invD, Z, ``L[i][i-1]`` and
+``L[i][i-2]`` in the register file, addressed by the row number modulo 4, and
+a single set of row temporaries. Each row loads its prior, scales the
+conversions by ``MEAS_PREC``, forms the off-diagonal entries and the diagonal
+in the order of the specification, and issues the reciprocal of its pivot.
+The operations of row i that do not depend on ``invD[i-1]`` are placed ahead
+of ``L[i][i-1]``, and the Z chain and ``y[i-1]`` after it, so that they fill
+the reciprocal latency. In the back substitution, row i completes its chain of
+subtractions while row i - 1 loads its operands and forms its products with
+``x[i+2]`` and ``x[i+1]``, so that one row costs the 20 cycles of its
+dependent chain. The closing row of the factorization stores ``y[18]`` and
+loads the first operands of the back substitution.
+
+LDLT store
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bits 63:32
+     - Bits 31:0
+   * - 0 + i
+     - ``L[i][i-2]``
+     - ``L[i][i-1]``
+   * - 20 + i
+     - ``invD[i]``
+     - ``y[i]``
+   * - 40 + i
+     - ``L[i][i-3]``
+     - ``L[i][i-3]``
+   * - 60 + k
+     - prior precision ``p[k]``
+     - prior mean ``m[k]``
+   * - 80 + k
+     - ``x[k]``
+     - ``x[k]``
+
+The solution words hold the previous pass's x, which is the reference of the
+convergence test from pass 2 on. The first pass compares with the prior mean.
+The state check uses the flags that the ``CMP`` operations and the
+reciprocals of the pivots collect during the last pass.
+
+Pass control
+~~~~~~~~~~~~
+
+For each pass the solver raises ``lane_clk_en``, pulses ``pass_start`` three
+cycles later, ignores ``lanes_done`` for the four cycles after the pulse, and
+drops ``lane_clk_en`` three cycles after it sees ``lanes_done``. The solve
+then starts. After the last pass the state copy, the hand-off (or
+``emit_drop`` when ``emit_free`` is 0) and the prediction follow, and
+``fit_done`` is pulsed when the last write has completed.
+
+Solve time
+~~~~~~~~~~
+
+One solve takes 1,443 cycles from the first moment read to the last write of
+``coef_q``, for every pass and any data, because the program and its stalls do
+not depend on the values. Of these about 1,070 are the factorization, at 57
+cycles a row, and 375 the back substitution. The figure was measured by the
+solver unit testbench over scenario seeds 1 to 30. In the same testbench
+(seed 1) the initialization took 97 cycles and the prediction 882, both outside
+the solve. The prediction runs after the hand-off, so that it is not part of
+the latency to the profile packet.
+
+Ring node and emitter pipelines
+-------------------------------
+
+Ring node
+~~~~~~~~~
+
+The ring node has one row of flops between its input and output ports. The
+byte on ``ring_in_*`` in cycle t is changed by a small amount of logic and
+registered into ``ring_out_*``, so that it leaves in cycle t+1. The output
+row drives the south pins directly, because the ports carry 1.8 ns of outside
+delay on each side.
+
+A position counter gives the place of the current input byte in its packet.
+It is 0 at the first byte after a cycle without valid or after a byte with
+``ring_in_last``, counts up to 6 and stops at 7 when a run of valid goes past
+byte 6 without ``ring_in_last``. The forwarded byte is formed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Forwarded byte
+     - Registered for later bytes
+   * - 0
+     - 0xFF when the input is 0xFF, the input minus 1 otherwise
+     - ``addressed`` (hop count 0)
+   * - 1
+     - the command, with bit 7 set when addressed and bit 6 set when a commit
+       is refused
+     - the command, and whether a commit was taken
+   * - 2
+     - unchanged
+     - the register address
+   * - 3 to 6
+     - the byte of the register read for command 0x02 when addressed,
+       unchanged otherwise
+     - data bits 23:0 (bytes 3 to 5)
+   * - 7
+     - unchanged
+     -
+
+The read word is selected from the address registered at byte 2, so the
+register multiplexer lies between flops of the node and never on a path from
+the input pins. The logic from the input pins to the output row is the hop
+decrement, the command response and a four-way byte select.
+
+A request takes effect in the cycle of its last byte, when that byte is at
+position 6 with ``ring_in_last`` and the packet was addressed. A write loads
+the shadow from bytes 3 to 5 held in the node and byte 6 from the input. The
+refusal of a commit is decided at byte 1, because the response leaves with
+that byte, and the taken or refused decision is kept so that the action at
+byte 6 always matches the response.
+
+The node forwards ``ring_in_valid`` as ``ring_out_valid`` unless it is
+discarding or in reset, and ``ring_out_last`` is 0 whenever
+``ring_out_valid`` is 0. While the ring reset is asserted, a discard flag
+follows ``ring_in_valid``, so that a node leaving reset in the middle of a
+packet drops the rest of it until the first cycle without valid. A byte with
+``ring_in_last`` before position 6 ends the packet without effect, and the
+next valid byte is taken as byte 0 of a new packet.
+
+Commit handshakes
+^^^^^^^^^^^^^^^^^
+
+Both requests are four-phase levels. A commit copies the shadows into the
+committed set and raises the request in the same cycle. The request falls when
+the synchronized acknowledge is seen, and the commit stays pending (``STATUS``
+bit 1 or 2) until the synchronized acknowledge has fallen as well, so that a
+new request never rises while the acknowledge is still high. The committed
+sets are written only by a taken commit, so they hold while a request is
+pending.
+
+A reload raises the configuration request without a copy when the
+synchronized ``reload_req`` is 1, the node holds a committed set and nothing
+is pending. It also waits while a taken commit packet is between its command
+byte and its last byte, so that the commit and the reload never overlap.
+
+All five inputs from the clk domain pass a two-flop synchronizer whose output
+is 0 during the ring reset. ``STATUS`` bits 0 and 4 therefore lag the clk
+domain by two to three ``ring_clk`` cycles.
+
+Emitter
+~~~~~~~
+
+The emitter holds words 1 to 19 in registers that the solver writes by index
+while ``emit_free`` is 1, and a status register for word 20. The output word
+``prof_data`` is itself a register. ``emit_commit`` loads word 0 into it from
+the header fields, stores word 20 and sets ``prof_valid`` in the next cycle.
+Writes and commits are ignored while a packet is held.
+
+A position register selects the next word through a 20-way multiplexer. When
+a word moves, ``prof_data`` loads the selected word and the position
+advances, so ``prof_ready`` drives only the output word, the position,
+``prof_valid`` and ``prof_last``. This keeps the port path short, because
+``prof_ready`` arrives 420 ps into the cycle. ``prof_last`` is set as word 20
+becomes the output word, and ``prof_valid`` falls when word 20 moves.
+
+The drop count saturates at 255. At a commit the header takes the count, and
+the counter restarts from 0, or from 1 when a drop is signalled in the same
+cycle. The first packet after a clk reset has header bit 10 set.
+
+The clk reset clears ``prof_valid``, ``prof_last`` and ``prof_data`` at the
+first rising edge at which it is seen, so the words of a packet in progress
+are lost and ``emit_free`` is 1 again.
+
+Cell counts
+~~~~~~~~~~~
+
+The figures below come from unit synthesis at the SS corner with LVT cells,
+each unit with its own clock and port constraints (``build/infra/synth.sh``).
+Every flop is a ``DFFHQNx1`` with an inverter behind it, because the
+registers are kept in their own polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Setup slack (estimate)
+   * - ``norfork_ring_node`` (``LANES`` = 4)
+     - 2,995
+     - 860
+     - 2,316 ps of 5,000 ps
+   * - ``norfork_config``
+     - 1,256
+     - 418
+     - 171 ps of 841.75 ps
+   * - ``norfork_emitter``
+     - 2,497
+     - 687
+     - 149 ps of 841.75 ps
+   * - ``norfork_sram_256x64``
+     - 197 and the macro
+     - 65
+     - 401 ps
+   * - ``norfork_sram_128x64``
+     - 197 and the macro
+     - 65
+     - 400 ps
+   * - ``norfork_reset_sync``
+     - 15
+     - 5
+     -
+   * - ``norfork_sync``
+     - 4
+     - 2
+     -

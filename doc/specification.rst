@@ -157,9 +157,8 @@ A beat is own when ``bus_in_valid`` is 1 and ``bus_in_pair`` equals
 31:24. Luma is not used by the block. The tap keeps pixels 0, 2, 4 and 6, in
 that order, over four cycles. An own beat that arrives while the tap still
 holds pixels of the previous own beat (less than four cycles after it) is
-dropped whole, and the frame's status word records it. Such a beat still
-starts or restarts a collection by its frame number, but its pixels, its place
-in the row count and its closing conditions are ignored. The tap counts own
+dropped whole, and the frame's status word records it. Such a beat changes
+nothing else: it starts no collection and counts in no row. The tap counts own
 beats in every state except ``INIT``.
 
 A kept pixel is passed on when all of the following hold, with the row being

@@ -210,6 +210,10 @@ class NorforkModel:
         # after the previous own beat
         if self.state == "INIT":
             return None
+        if early:
+            if self.state == "COLLECT":
+                self.tap_dropped = True
+            return None
         if self.state == "ARMED":
             if self.reference is None:
                 self.reference = frame
@@ -222,9 +226,6 @@ class NorforkModel:
         if self.state != "COLLECT":
             return None
 
-        if early:
-            self.tap_dropped = True
-            return None
         self.row_beat = 1 if sol else self.row_beat + 1
         config = self.active
         if config["BAND_FIRST"] <= row <= config["BAND_LAST"]:

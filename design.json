@@ -70,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stride",
+      "+test=sparse",
+      "+test=backpressure",
+      "+test=clk_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=bus",
+      "+test=intake",
+      "+test=ego"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,8 +22,8 @@ are named as in the testbench description (``tb/README.rst``).
      - serious
      - Three cycles port to port for every bit, two edges from the north
        row's capture to the south row's launch.
-     - bench run ``bus`` (every bit, every cycle); a netlist count of three
-       flops on every bus bit (open, see below)
+     - bench run ``bus`` (every bit, every cycle); the netlist count of
+       three flops on every bus bit (``make bus_flops``)
    * - R2
      - A band that ends above the last row is seen to end only at the next
        row, 1,120 cycles of blanking later, which breaks the latency bound.
@@ -38,8 +38,8 @@ are named as in the testbench description (``tb/README.rst``).
      - serious
      - A holding set a lane drains during the next segment; the pass
        overhead counts the fill and the last flush.
-     - bench run ``workload`` at four lanes; the two-lane build's latency
-       run (open, see below)
+     - bench run ``workload`` at two lanes (the built count); the four-lane
+       build's latency run (open, see below)
    * - R4
      - Keeping the first 512 candidates fills a near bank from its far edge,
        and its moment block is nearly rank one.
@@ -52,7 +52,8 @@ are named as in the testbench description (``tb/README.rst``).
      - serious
      - The internal reset forces every gate enable on and lasts four cycles
        past the synchronizer.
-     - bench run ``clk_reset``; the four-state reset simulation (open)
+     - bench run ``clk_reset``; the four-state reset simulation
+       (``make reset_x``)
    * - R6
      - The Kalman state in SRAM is undefined after reset, and a zero pivot
        spreads NaN into the state.
@@ -155,6 +156,6 @@ are named as in the testbench description (``tb/README.rst``).
        collection.
      - bench run ``intake``
 
-Open items: the netlist count of bus flops, the two-lane latency build, the
-four-state reset simulation and the seam check are not yet written. They stand
-in ``signoff/pending`` until they run.
+Open items: the latency run of the four-lane build and the seam check of two
+abutted instances are not yet written. They stand in ``signoff/pending`` until
+they run.

@@ -4,6 +4,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import norfork_model  # noqa: E402
 from norfork_model import (ADDRESS, Frame, expect_words, hex_text, parse_stimulus,  # noqa: E402
                            reciprocal, run_stimulus, stimulus_words, write_hex)
 
@@ -266,6 +267,45 @@ def small():
     return writes, frames, model, packets
 
 
+def rounding_ties(writes, frames):
+    # moment totals that fall exactly halfway between two binary32 values,
+    # counted around the model's own conversion, which stays in use
+    convert = norfork_model.fconv
+    ties = [0]
+
+    def counted(n, e):
+        m = abs(n)
+        if m:
+            m >>= (m & -m).bit_length() - 1
+            if (1 << 24) <= m < (1 << 25) and m % 4 == 1:
+                ties[0] += 1
+        return convert(n, e)
+
+    norfork_model.fconv = counted
+    try:
+        run_stimulus(writes, frames)
+    finally:
+        norfork_model.fconv = convert
+    return ties[0]
+
+
+def banks():
+    settings = dict(CAMERA, PAIR_ID=1, BAND_FIRST=560, BAND_LAST=1300, BEATS_PER_ROW=2,
+                    CONF_MIN=80, GATE_MM=500, TUKEY_C=150, CONV_THRESH=0x7F7FFFFF)
+    frames = [warmup(10, 2)]
+    for index in range(3):
+        rows = [road_row(v, flat, 0.0, 2, 30) for v in segment_rows(flat, 0.0, 569, 1300, 2)]
+        frames.append(Frame(11 + index, 300, 1000, 20, False, rows))
+    writes = config_writes(settings)
+    model, packets = settle_gaps(writes, frames)
+    for record in model.history:
+        require(all(2 <= fill <= 32 for fill in record["fill"]), record["fill"])
+    ties = rounding_ties(writes, frames)
+    print("banks: %d moment totals round on a tie" % ties)
+    require(ties > 0, "no moment total of the banks case is a rounding tie")
+    return writes, frames, model, packets
+
+
 def report(name, frames, model, packets):
     cycles = sum(frame.cycles() for frame in frames)
     print("%s: %d frames, %d bus cycles, %d packets" % (name, len(frames), cycles, len(packets)))
@@ -287,7 +327,7 @@ def main():
     stale = 0
     start = time.time()
     for name, builder in (("workload", workload), ("stride", stride), ("sparse", sparse),
-                          ("small", small)):
+                          ("small", small), ("banks", banks)):
         writes, frames, model, packets = builder()
         words = stimulus_words(writes, frames)
 

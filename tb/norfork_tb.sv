@@ -852,20 +852,21 @@ module norfork_tb;
 
   // run workload, stride, sparse
   task automatic run_replay(input string name, input bit figures);
-    int latency, worst, frame_index, bound;
+    int latency, worst, frame_index, bound, first_got;
     logic [31:0] status;
     load_case(name);
-    max_cycles = case_cycles() * 2 + 100000;
+    max_cycles = cyc + case_cycles() * 2 + 100000;
+    first_got = packets_got;
     power_up();
     configure();
     own_pair = case_pair;
     replay_all();
-    wait_packets(packet_count, 40000);
-    compare_all(0);
+    wait_packets(first_got + packet_count, 40000);
+    compare_all(first_got);
 
     worst = 0;
     frame_index = 0;
-    for (int p = 0; p < packets_got; p++) begin
+    for (int p = first_got; p < packets_got; p++) begin
       frame_index = frame_index_of(got_words[p][0][23:16], frame_index);
       if (frame_index < 0 || band_beat_cycle[frame_index] < 0) begin
         fail($sformatf("packet %0d: frame %0d has no road-band beat", p, got_words[p][0][23:16]));
@@ -1458,7 +1459,10 @@ module norfork_tb;
     case (test_name)
       "workload":     run_replay("workload", 1'b1);
       "stride":       run_replay("stride", 1'b0);
-      "sparse":       run_replay("sparse", 1'b0);
+      "sparse": begin
+        run_replay("sparse", 1'b0);
+        run_replay("banks", 1'b0);
+      end
       "ring":         run_ring();
       "bus":          run_bus();
       "backpressure": run_backpressure();

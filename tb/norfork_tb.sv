@@ -55,8 +55,10 @@ module norfork_tb;
 
   norfork_rpt dut (.*);
 
-  // the block is built with two fit lanes, so STATUS bit 5 reads 0
-  localparam logic [31:0] LANES_BIT = 32'h0000_0000;
+  // the block is built with two fit lanes, so STATUS bit 5 reads 0; a
+  // separate four-lane build of the project's own passes +lanes=4
+  logic [31:0] LANES_BIT = 32'h0000_0000;
+  int          lanes_built = 2;
 
   // run control
   string test_name = "";
@@ -1453,6 +1455,7 @@ module norfork_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("lanes=%d", lanes_built)) LANES_BIT = (lanes_built == 4) ? 32'h20 : 32'h0;
     rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
     if (rng_state == 0) rng_state = 32'h1;
     $display("test %s seed %0d clk period %0.5f ns", test_name, seed, period_ns);

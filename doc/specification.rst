@@ -645,6 +645,78 @@ Every SRAM is single-port with one cycle of read latency and sits behind a
 wrapper that registers its read data next to the macro. The kit ships no model
 of fakeram7_128x64, so the project writes its own.
 
+Floorplan
+---------
+
+The outline follows from the cell area, the macros, 62% utilization and a
+width of 1.4 times the height. The synthesized cells cover 13,810 um², and
+the layout grows them by 12% (scan flops, repair and the clock tree, as
+measured on the first placement), which gives 15,467 um². The 18 macros cover
+12,299 um² (17 x 702.2 + 361.2). The core is therefore (15,467 + 12,299) /
+0.62 = 44,785 um². The die height that gives 1.4 to 1 with a 1.08 um core
+margin is rounded to a multiple of 2.16 um, so that the M8 grid pitch (a
+ninth of the height) lies on the M8 track grid and the grid repeats across
+the seam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 251.964 x 181.440 um (45,716 um², 1.389 to 1)
+   * - core
+     - 249.804 x 179.280 um (44,785 um²)
+   * - M8 grid pitch
+     - 20.16 um (181.44 / 9)
+
+The 16 banks stand in a north row and a south row of eight. Each row runs
+west to east as MY, R0, MY, R0, so that the M4 pins of each pair face a
+shared channel of 10 um, and the blank edges of the inner two face the bus
+column. The moment store sits below the north row and the LDLT store above
+the south row, both at the east edge, with their pins towards the solver and
+the profile pins. The bus column at the die centre is 30 um wide, because 290
+pins at a pitch of 0.096 um on M5, skipping the M5 straps, span 28.9 um. A
+fence keeps all logic but the bus pipeline out of it, and each flop row has
+its own band: the north row between the north banks, the south row between
+the south banks, and the middle row between them.
+
+The bus and ring pins lie on M5 at the same offsets on the north and south
+edges. The profile pins are on the east edge between the two stores, and
+clocks, resets and scan on the west edge, on M4.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails. M5 (10.8 um pitch) and M7 (21.6 um) carry
+vertical straps, and M6 (10.8 um) horizontal ones. M5 straps at 2.16 um pitch
+over each SRAM join its M4 supply pins. M8 and M9 carry 1.6 um straps and no
+signal, and the M9 straps (21.6 um pitch, full height) are the block's supply
+pins, so that they continue into the instances above and below.
+
+Clocking
+~~~~~~~~
+
+The clk tree is rooted near the die centre and fed from the west pin. The
+clock gates of the lanes and the solver sit beside the root, their gated trees
+are built first, and the free tree is built after them and balanced against
+the latency behind each gate. Each SRAM clock pin has a leaf buffer of its
+own, driven one level above the register leaf nearest to it, so that the
+SRAM is clocked slightly early and its inputs hold without long delay chains.
+The bus and ring port rows and the profile registers are balanced to the
+mean arrival by sizing their leaf buffers. The insertion delay must stay
+within 380 ps and the skew within 60 ps on both clocks.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS a clk cycle of 841.75 ps leaves about 690 ps for logic after 25.25 ps
+of uncertainty, the flop's clock-to-output and setup, and the 5% derate on
+cells and wires. That is about 20 gates, so a 16 x 16 multiplier takes two
+stages and each binary32 unit four. Port budgets count from the mean clock
+arrival at the registers. Across the seam a bus bit runs from the south row
+of one instance to the north row of the next with no logic.
+
 Intake pipeline
 ---------------
 

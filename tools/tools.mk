@@ -3,6 +3,7 @@ SYNTH = gatesyn tools/synth.tcl
 
 # layout stages and checks
 LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # netlists for the own checks
 LAYOUT_CHECKS = laypnr -exit -no_init -threads $(CHECK_THREADS)

@@ -92,3 +92,44 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
+
+# clock tree
+# The skew limit leaves the tree half of the specification's 60 ps, and the
+# rest for routing and the SRAM leaves.
+set cts_max_skew 30
+set cts_ndr root_only
+set hold_margin 5
+set sram_clock_lead 1
+
+# Setup repair after the tree aims past zero by this much (ps), because
+# repair on estimated wires otherwise trades the slack for area.
+set setup_margin 15
+
+# Leaf buffers that drive port registers are sized from this list until
+# those registers lie within the tolerance (ps) of the mean arrival.
+# A size that slows the clock edge at the registers past the slew limit
+# (ps, at the slow corner) is not taken.
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set port_tolerance 2.0
+set leaf_slew_limit 45.0
+set leaf_delay_cell BUFx2_ASAP7_75t_L
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+# Global routing keeps a share of each layer's tracks in hand. The upper
+# layers lose theirs to the grid's straps already.
+set route_adjustments {M2-M5 0.1 M6-M7 0.0}
+set route_stop_slack -60.0
+
+# ECO and finish
+set eco_rounds 3
+set eco_hold_margin 2
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Options that only some layout tools take come from the file that the make
+# include names, and are empty without it.
+set cts_tool_options {}
+set eco_setup_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

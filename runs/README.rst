@@ -10,6 +10,12 @@ read the same way and means little before the tree. Overflow and DRC count
 stay empty until the design is routed. Area is the placed standard-cell area,
 without taps and macros.
 
+From run 006 on, the design is routed. Setup is then read at SS and hold at
+FF, on extracted wires with the clock trees built. Overflow is the total of
+the global router's final congestion table, and the DRC count is the number
+of markers that the router's checker leaves on the final database. Area is
+then the routed standard-cell area, without taps, fill and macros.
+
 .. list-table::
    :header-rows: 1
 
@@ -67,3 +73,66 @@ without taps and macros.
      - not routed
      - not routed
      - 15,891
+   * - 006 first route
+     - 2
+     - GDS
+     - +9.2
+     - 0
+     - +0.3
+     - 71
+     - 0
+     - not read
+   * - 007 bus port chains
+     - 2
+     - GDS
+     - +14.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not read
+   * - 008 port register balance
+     - 2
+     - GDS
+     - +19.7
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 16,010
+   * - 009 port tolerance of 2 ps
+     - 2
+     - GDS
+     - +21.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 15,996
+   * - 010 SRAM clock lead
+     - 2
+     - GDS
+     - +10.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 15,995
+   * - 011 setup margin
+     - 2
+     - GDS
+     - +33.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 16,043
+   * - 012 scan port registers
+     - 2
+     - GDS
+     - +38.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,016

@@ -21,6 +21,29 @@ proc verdict {name ok detail} {
   }
 }
 
+proc skipped {name detail} {
+  puts "SKIP $name: $detail"
+}
+
+# A database with wires is held to the routed checks too.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# The chains are stitched after placement, so a database with a chain is
+# one of the later stages.
+set stitched 0
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port ne "NULL" && [llength [[$port getNet] getITerms]] > 0} {
+    set stitched 1
+  }
+}
+
 # outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -51,8 +74,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$used / $core_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 0.015}] \
-  [format "%.2f%% of %.1f um2 (target %.0f%% within 1.5 points)" [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+if {$routed || $stitched} {
+  skipped utilization [format "%.2f%% of %.1f um2 after placement, held to the target at placement only" \
+    [expr {100 * $utilization}] $core_area]
+} else {
+  verdict utilization [expr {abs($utilization - $target_utilization) <= 0.015}] \
+    [format "%.2f%% of %.1f um2 (target %.0f%% within 1.5 points)" [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+}
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # macros
@@ -92,7 +120,7 @@ set intruders {}
 set bus_outside {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -196,8 +224,12 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  # paths, junctions and shorts (opcodes 0 to 2) name the layer they run on,
+  # and opcode 12 ends the wire
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode <= 2 && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high_wires
       break
     }
@@ -205,6 +237,62 @@ foreach net [$block getNets] {
 }
 verdict routing_layers [expr {$top_level <= 7 && [llength $high_pins] == 0 && $high_wires == 0}] \
   "signal layers $signal_layers, [llength $high_pins] signal pins and $high_wires signal nets above $top_signal"
+
+# M8 and M9 carry the grid alone
+set grid_layers {}
+set foreign_straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] <= $top_level} {
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        lappend grid_layers [$layer getName]
+      } else {
+        lappend foreign_straps [$net getName]
+      }
+    }
+  }
+}
+verdict grid_layers [expr {[llength [lsort -unique $grid_layers]] == 2 && [llength $foreign_straps] == 0}] \
+  "layers above $top_signal hold supply straps on [join [lsort -unique $grid_layers] {, }] and [llength [lsort -unique $foreign_straps]] other special nets"
+
+# routing
+if {$routed} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  verdict routed_nets [expr {[llength $unrouted] == 0}] \
+    "[llength $unrouted] signal nets with two pins or more have no wire[expr {[llength $unrouted] ? ", such as [lindex $unrouted 0]" : ""}]"
+
+  # The router's checker writes its markers beside the final database.
+  set markers_file [file join [file dirname [file dirname $database]] reports final_drc.rpt]
+  if {[file exists $markers_file]} {
+    set file [open $markers_file]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    verdict router_markers [expr {$markers == 0}] "$markers markers in $markers_file"
+  } else {
+    verdict router_markers 0 "no marker report $markers_file"
+  }
+} else {
+  skipped routed_nets "the database has no wires yet"
+  skipped router_markers "the database has no wires yet"
+}
 
 # scan flops
 set scan 0
@@ -252,6 +340,125 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$scan > 0 && $plain == 0 && $loose == 0}] \
   "$scan scan flops, $plain plain flops or latches, $loose scan enables not on scan_en"
+
+# scan chains
+# Each chain is walked from its scan_in port through the SI and QN pins of
+# its flops, and buffers on the way, to its scan_out port.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The next stage of a chain is the SI pin or the scan_out port reached from
+# a net through buffers, inverters and delay cells, which hold repair may
+# have put in.
+proc next_stage {net end depth} {
+  if {$net eq $end} {
+    return [list port $net]
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+      set reached [next_stage [[$inst findITerm Y] getNet] $end [expr {$depth + 1}]]
+      if {$reached ne ""} {
+        lappend found $reached
+      }
+    }
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  return ""
+}
+
+proc walk_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  set seen [dict create]
+  while {1} {
+    lassign [next_stage $net $end 0] kind object
+    if {$kind eq "port"} {
+      return [list ok $flops]
+    }
+    if {$kind ne "flop" || [dict exists $seen $object]} {
+      return [list broken $flops]
+    }
+    dict set seen $object 1
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+}
+
+if {$stitched} {
+  set faults {}
+  set lengths {}
+  set on_chains 0
+  foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    lassign [walk_chain $chain] state flops
+    if {$state ne "ok"} {
+      lappend faults "chain $chain broken after [llength $flops] flops"
+      continue
+    }
+    set want [expr {$chain == 0 ? "ring_clk" : "clk"}]
+    set wrong 0
+    foreach inst $flops {
+      if {[clock_port [$inst findITerm CLK]] ne $want} {
+        incr wrong
+      }
+    }
+    if {$wrong} {
+      lappend faults "chain $chain has $wrong flops off $want"
+    }
+    if {[llength $flops] && [regexp {(^|\.)u_(sync|rst)_[^.]*\.stage1} [[lindex $flops end] getName]]} {
+      lappend faults "chain $chain ends on [[lindex $flops end] getName]"
+    }
+    incr on_chains [llength $flops]
+    if {$chain > 0} {
+      lappend lengths [llength $flops]
+    }
+  }
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+  if {$spread > 1} {
+    lappend faults "clk chains from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+  }
+  if {$on_chains != $scan} {
+    lappend faults "$on_chains of $scan scan flops on chains"
+  }
+  verdict scan_chains [expr {[llength $faults] == 0}] \
+    "16 chains, $on_chains flops[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
+} elseif {$routed} {
+  verdict scan_chains 0 "the routed database has no stitched chain"
+} else {
+  skipped scan_chains "the chains are stitched after placement"
+}
 
 puts "check_floorplan: [expr {$failures ? "FAIL, $failures checks failed" : "PASS"}] on $database"
 if {$failures} {

@@ -2,10 +2,13 @@ include = "signoff/norfork_rpt.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/norfork_rpt.v"
-def = "build/flow/final/norfork_rpt.def"
-gds = "build/flow/final/norfork_rpt.gds"
+synth = "$flow/synth/norfork_rpt.v"
+def = "$flow/final/norfork_rpt.def"
+gds = "$flow/final/norfork_rpt.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +17,15 @@ sdc = ["constraints/norfork_rpt_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/norfork_rpt_shift.sdc"]
+
+# The scan ports carry no function in func mode: scan_en is held at 0 there,
+# the SoC ties scan_in and ignores scan_out, and the constraints give both a
+# budget of zero against the mean clock arrival so that they stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -35,3 +47,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# four-phase handshakes and status levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_ack", "u_config.cfg_valid", "u_config.ego_ack", "u_config.reload_req", "u_ring.cfg_req", "u_ring.ego_req", "u_rst_clk.stretch[2]"]
+reason = "request and acknowledge levels of the configuration and ego handshakes, and the clk domain's reset and configuration status read by the ring"
+
+# the clk reset seen by the ring's status synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_clk.stage2"]
+reason = "the synchronized clk reset, which changes one input of its glitch-free OR at a time, into the ring's status synchronizer"
+
+# committed sets, frozen while their request is pending
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.committed_cfg"]
+to = ["u_config.cfg"]
+reason = "loaded only while the synchronized configuration request is high, and never changed by the ring domain until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.committed_ego"]
+to = ["u_config.next_ego"]
+reason = "loaded only while the synchronized ego request is high, and never changed by the ring domain until it is acknowledged"

@@ -1,0 +1,218 @@
+# Latency of each rising-edge register of a clock at one scene, midway
+# between its early and late arrival, as port budgets count it. Macros and
+# clock gates are no sinks of the tree and are left out.
+proc pin_arrival {pin clock scene} {
+  set head "($clock ^) r "
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "pin_arrival: no arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc register_arrivals {clock scene} {
+  set found [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    dict set found [get_full_name $pin] [pin_arrival $pin $clock $scene]
+  }
+  return $found
+}
+
+proc arrival_summary {arrivals} {
+  set times [dict values $arrivals]
+  if {[llength $times] == 0} {
+    error "arrival_summary: no registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# registers on port paths, the scan ports included, as sign-off counts them
+proc port_registers {} {
+  set objects [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {bus_in_* ring_in_* prof_ready scan_in*}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports {bus_out_* ring_out_* prof_valid prof_last prof_data* scan_out*}]]]
+  set names {}
+  foreach pin $objects {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [$pin instance]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend names "[get_full_name $cell]/CLK"
+    }
+  }
+  lsort -unique $names
+}
+
+proc report_clock_arrivals {scenes} {
+  foreach scene $scenes {
+    foreach clock {clk ring_clk} {
+      set arrivals [register_arrivals $clock $scene]
+      lassign [arrival_summary $arrivals] mean low high
+      set port_low 0.0
+      set port_high 0.0
+      set ports 0
+      set worst_port none
+      foreach pin [port_registers] {
+        if {[dict exists $arrivals $pin]} {
+          set gap [expr {[dict get $arrivals $pin] - $mean}]
+          if {abs($gap) > max(abs($port_low), abs($port_high))} {
+            set worst_port $pin
+          }
+          set port_low [expr {min($port_low, $gap)}]
+          set port_high [expr {max($port_high, $gap)}]
+          incr ports
+        }
+      }
+      set macro_gaps {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          set pin [get_pins "[$inst getName]/clk"]
+          if {$clock in [lmap object [get_property $pin clocks] {get_name $object}]} {
+            lappend macro_gaps [expr {[pin_arrival $pin $clock $scene] - $mean}]
+          }
+        }
+      }
+      if {[llength $macro_gaps]} {
+        puts [format "clock %s scene %s: %d SRAM clock pins from %+.1f to %+.1f ps of the mean" $clock $scene \
+          [llength $macro_gaps] [tcl::mathfunc::min {*}$macro_gaps] [tcl::mathfunc::max {*}$macro_gaps]]
+      }
+      puts [format "clock %s scene %s: %d registers, insertion mean %.1f min %.1f max %.1f ps, skew %.1f ps, %d port registers from %+.1f to %+.1f ps of the mean, worst %s" \
+        $clock $scene [dict size $arrivals] $mean $low $high [expr {$high - $low}] $ports $port_low $port_high $worst_port]
+    }
+  }
+}
+
+# Port registers are held near the mean arrival by sizing the leaf buffers
+# that drive them: a smaller buffer is later, a larger one earlier. Each
+# leaf takes the size that brings its port registers closest to the mean at
+# both corners. A leaf that is early even at its smallest size gets a delay
+# buffer ahead of it, which is kept only if it brings them closer.
+proc balance_port_leaves {clock scenes sizes tolerance} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {[balance_pass $clock $scenes $sizes $tolerance] == 0} {
+      break
+    }
+  }
+}
+
+# worst and mean signed gap of the port registers on a leaf, and the worst
+# clock slew at its registers
+proc leaf_gap {leaf pins clock means} {
+  set worst 0.0
+  set sum 0.0
+  set count 0
+  foreach {scene mean} $means {
+    foreach pin $pins {
+      set gap [expr {[pin_arrival [get_pins $pin] $clock $scene] - $mean}]
+      set worst [expr {max($worst, abs($gap))}]
+      set sum [expr {$sum + $gap}]
+      incr count
+    }
+  }
+  set slew 0.0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  list $worst [expr {$sum / $count}] $slew
+}
+
+# Sizes the leaf to its best size and returns the worst and mean gap there.
+proc size_leaf {leaf pins clock means sizes tolerance} {
+  set db [ord::get_db]
+  set original [[$leaf getMaster] getName]
+  set best $original
+  set best_gap {}
+  set best_mean 0.0
+  foreach size [concat [list $original] $sizes] {
+    if {$size ne [[$leaf getMaster] getName]} {
+      $leaf swapMaster [$db findMaster $size]
+    }
+    lassign [leaf_gap $leaf $pins $clock $means] gap mean slew
+    if {$slew > $::leaf_slew_limit && $size ne $original} {
+      continue
+    }
+    if {$best_gap eq "" || $gap < $best_gap - 0.5} {
+      set best $size
+      set best_gap $gap
+      set best_mean $mean
+    }
+    if {$size eq $original && $gap <= $tolerance} {
+      break
+    }
+  }
+  if {[[$leaf getMaster] getName] ne $best} {
+    $leaf swapMaster [$db findMaster $best]
+  }
+  list $best_gap $best_mean [expr {$best ne $original}]
+}
+
+proc balance_pass {clock scenes sizes tolerance} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set means {}
+  foreach scene $scenes {
+    lassign [arrival_summary [register_arrivals $clock $scene]] mean
+    lappend means $scene $mean
+  }
+  set leaves [dict create]
+  foreach name [port_registers] {
+    set inst [$block findInst [string range $name 0 end-4]]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    if {[get_name [lindex [get_property [get_pins $name] clocks] 0]] ne $clock} {
+      continue
+    }
+    dict lappend leaves [$leaf getName] $name
+  }
+
+  set changed 0
+  dict for {leaf_name pins} $leaves {
+    set leaf [$block findInst $leaf_name]
+    lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] gap mean resized
+    incr changed $resized
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    if {$gap <= $tolerance || $mean >= 0 || [string match *_delay [[[$feed getFirstOutput] getInst] getName]]} {
+      continue
+    }
+    set delay [odb::dbInst_create $block [$db findMaster $::leaf_delay_cell] ${leaf_name}_delay]
+    set delayed [odb::dbNet_create $block ${leaf_name}_delayed]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    lassign [$leaf getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] delayed_gap
+    if {$delayed_gap < $gap - 0.5} {
+      incr changed
+      continue
+    }
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    size_leaf $leaf $pins $clock $means $sizes $tolerance
+  }
+  puts "balance_port_leaves: $clock, [dict size $leaves] leaves drive port registers, $changed changed"
+  return $changed
+}

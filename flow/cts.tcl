@@ -1,0 +1,240 @@
+source flow/settings.tcl
+source flow/bus_fence.tcl
+source flow/clock_arrival.tcl
+set build $::env(FLOW_BUILD)
+
+read_db $build/scan_stitch.odb
+define_corners ss ff
+foreach lib [corner_libs SS] {
+  read_liberty -corner ss $lib
+}
+foreach lib [corner_libs FF] {
+  read_liberty -corner ff $lib
+}
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc place_near {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {round(min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]))}]
+  set y [expr {round(min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, early
+# against the registers, so they are taken off before the tree and hung on a
+# register leaf after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+# trunks
+# Each clock enters through a buffer at its west pin and runs to a root
+# buffer from which the tree is built. The clk root stands at mid-height just
+# west of the bus column, near the centre of the die, and the ring_clk root
+# at the centroid of its registers.
+proc register_centroid {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+proc build_trunk {port x y} {
+  global db block
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${port}_port_buffer]
+  set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${port}_root]
+  set trunk [odb::dbNet_create $block ${port}_trunk]
+  set root_net [odb::dbNet_create $block ${port}_root_net]
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $trunk
+  [$root findITerm A] connect $trunk
+  [$root findITerm Y] connect $root_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  place_near $port_buffer [$box xMin] [$box yMin]
+  place_near $root $x $y
+  $trunk setSigType CLOCK
+  $root_net setSigType CLOCK
+  return $root_net
+}
+
+set column_left [$core xMax]
+foreach region [$block getRegions] {
+  if {[string match bus_* [$region getName]]} {
+    set column_left [[lindex [$region getBoundaries] 0] xMin]
+  }
+}
+set die [$block getDieArea]
+set clk_root [build_trunk clk [expr {$column_left - round(3.0 * $dbu)}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+set ring_root [build_trunk ring_clk {*}[register_centroid [[$block findBTerm ring_clk] getNet]]]
+
+# clock gates
+# Both gates are moved beside the clk root, so that their gated trees start
+# from the middle of the die as the free tree does. Their enables come from
+# registers with most of a cycle to spare.
+set gated_nets {}
+set gate_row 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gate_row
+    place_near $inst [expr {$column_left - round(8.0 * $dbu)}] \
+      [expr {([$die yMin] + [$die yMax]) / 2 + round(2.16 * $dbu) * $gate_row}]
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+detailed_placement
+
+# tree
+# The gated trees are built first, so that the free tree is balanced against
+# the latency behind each gate. Clock wires are estimated on M5, which has
+# well under the platform's clock wire resistance.
+set tree_options [list -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -apply_ndr $cts_ndr {*}$cts_tool_options]
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$tree_options
+clock_tree_synthesis -clk_nets [list [$clk_root getName] [$ring_root getName]] {*}$tree_options
+
+# SRAMs onto the register tree
+# Each SRAM gets a leaf buffer of its own, the twin of the register leaf
+# nearest its clock pin within its own tree (clk, or the solver's gated clock
+# for the LDLT store). The twin is driven from a level or more above that
+# leaf, so that the SRAM is clocked a little before its registers. Its inputs
+# need about 50 ps of hold, which the early clock pays for in place of hold
+# buffers, and its read and write paths have time to spare.
+proc tree_source {net sources} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[lsearch -exact $sources $net] >= 0} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [$driver getInst] 1
+    }
+  }
+}
+set sources [concat [list $clk_root] $gated_nets]
+set clk_net [[$block findBTerm clk] getNet]
+foreach entry $sram_clocks {
+  lassign $entry inst original
+  set source [expr {$original eq $clk_net ? $clk_root : $original}]
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best NULL
+  foreach leaf [dict keys $leaves] {
+    if {[tree_source [[$leaf findITerm Y] getNet] $sources] ne $source} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no register leaf for [$inst getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  place_near $buffer [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  puts [format "cts: %s clocked by %s, twin of %s %.1f um away" [$inst getName] [$buffer getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+
+# timing after the tree
+# The SDC is read again with the tree in place, so that the port budgets
+# count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_arrivals {ss ff}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# port registers to the mean arrival
+balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals {ss ff}
+
+# repair with the tree in place
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# The delay cells serve hold repair alone, mostly at the SRAM inputs, which
+# need about 50 ps each.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+fence_bus_column
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_arrivals {ss ff}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build/cts.odb
+write_def $build/cts.def

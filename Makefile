@@ -190,7 +190,7 @@ early: $(BUILD)/place.def
 # sign-off command judge slack and routing, so that a miss fails unless
 # signoff/pending lists it.
 ci: cases function layout early
-	signoff run $(SIGNOFF_CONFIG) --only slack,routing -j 4 --out $(SIGNOFF_OUT)/layout
+	signoff run $(SIGNOFF_CONFIG) --only slack,routing,placement,macros,grid -j 4 --out $(SIGNOFF_OUT)/layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt reset_x
 

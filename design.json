@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/norfork_rpt_func.sdc",
-      "constraints/norfork_rpt_shift.sdc"
+      "constraints/norfork_rpt_func.sdc"
     ]
   },
   "goal": {

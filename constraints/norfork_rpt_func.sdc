@@ -78,10 +78,17 @@ set clk_chains {}
 for {set chain 1} {$chain < 16} {incr chain} {
   lappend clk_chains $chain
 }
-set_input_delay {*}$clk_outside 0 [get_ports [lmap chain $clk_chains {string cat scan_in\[ $chain \]}]]
-set_output_delay {*}$clk_outside 0 [get_ports [lmap chain $clk_chains {string cat scan_out\[ $chain \]}]]
-set_input_delay {*}$ring_outside 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$ring_outside 0 [get_ports {scan_out[0]}]
+# a small budget keeps them timed while scan_en is held low
+set clk_scan_in [get_ports [lmap chain $clk_chains {string cat scan_in\[ $chain \]}]]
+set clk_scan_out [get_ports [lmap chain $clk_chains {string cat scan_out\[ $chain \]}]]
+set_input_delay {*}$clk_outside -max 100 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 100 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[0]}]
 
 # resets
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]

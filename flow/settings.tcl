@@ -42,9 +42,10 @@ set core_margin 1.08
 set height_step 2.16
 set m8_straps_per_height 9
 
-# Cell area that sizes the core, from the first placed run. Empty takes the
-# synthesized area with the scan and repair growth below.
-set sizing_cell_area_um2 ""
+# Cell area that sizes the core, frozen with the RTL at the value that the
+# synthesized area of run 011 gave with the growth below (run 013). Empty
+# takes the synthesized area with that growth instead.
+set sizing_cell_area_um2 15466.9
 set placed_growth 1.12
 
 set bank_channel 10.0

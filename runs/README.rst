@@ -136,3 +136,12 @@ then the routed standard-cell area, without taps, fill and macros.
      - 0
      - 0
      - 16,016
+   * - 013 RTL freeze
+     - 2
+     - GDS (layout of 012)
+     - +38.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,016

@@ -20,12 +20,12 @@ sdc = ["constraints/norfork_rpt_shift.sdc"]
 
 # The scan ports carry no function in func mode: scan_en is held at 0 there,
 # the SoC ties scan_in and ignores scan_out, and the constraints give both a
-# budget of zero against the mean clock arrival so that they stay timed.
+# budget of 100 ps against the mean clock arrival so that they stay timed.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[macro]]
 name = "fakeram_256x64"

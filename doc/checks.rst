@@ -1,7 +1,7 @@
 Norfork-RPT design checks
 =========================
 
-Besides the sign-off command, ``norfork_rpt`` is held to six checks of its
+Besides the sign-off command, ``norfork_rpt`` is held to seven checks of its
 own. They cover what the command does not measure: the equivalence of each
 netlist of the flow with the RTL, the structure of the pixel bus pipeline,
 the threshold mix of the placed cells, the absence of unknown control
@@ -30,6 +30,13 @@ Work files go to ``build/checks``.
      - the SLVT cells are at most the specification's limit of 32% of the
        placed standard cells
      - placed DEF
+   * - ``make check``, ``make check_route``
+     - utilization and aspect ratio, the grid repeating across the seam, the
+       bus column and its keep-out, macro orientation R0 or MY, pin sides and
+       identical north and south offsets and layers, signal layers M1 to M7,
+       M8 and M9 for the grid alone, scan flops and chains, and on the routed
+       database no unrouted net and no router marker
+     - placed or routed database (``scripts/check_floorplan.tcl``)
    * - ``make reset_x``
      - no control output is unknown from 8 cycles after each reset is
        released
@@ -429,3 +436,11 @@ Each check was also run once on a bad input and failed.
      - the same database with a delay cell added ahead of one register, whose
        new net is missing from the SPEF
      - stops on the clock net without parasitics, fail
+   * - ``check``
+     - placed database with bank 5 at R180, ``bus_out_data[7]`` moved by
+       0.48 um and an intake flop inside the bus column
+     - three checks fail, exit 1
+   * - ``check_route``
+     - routed database with a special signal net on M8 and a signal net
+       routed on M8
+     - ``routing_layers`` and ``grid_layers`` fail, exit 1

@@ -16,6 +16,12 @@ the global router's final congestion table, and the DRC count is the number
 of markers that the router's checker leaves on the final database. Area is
 then the routed standard-cell area, without taps, fill and macros.
 
+The pictures ``norfork_rpt_placed.png`` and ``norfork_rpt_routed.png`` are
+drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
+placed and routed layouts of run 012 and scaled to 540 pixels wide.
+The sign-off command's figures of its whole runs are kept in
+``runs/signoff.csv`` (written by ``signoff run --record``).
+
 .. list-table::
    :header-rows: 1
 

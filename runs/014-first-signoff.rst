@@ -16,9 +16,14 @@ The functional constraints gave the scan ports a budget of zero in func mode,
 which the constraint check does not take. They now get 100 ps, with a
 matching port entry in the sign-off configuration, and the timing checks
 (sdc, constrained, exceptions, slack, clocks) were run again on the same
-layout with the new constraints (record in ``runs/signoff.csv``). The layout
-itself was not rebuilt for that change, since it touches only the scan
-ports' func-mode delays.
+layout with the new constraints. All five passed, and the recorded figures
+in ``runs/signoff.csv`` did not move::
+
+  PASS  slack        36 of 36 items passed, 600 s
+  PASS  sdc          21 of 21 items passed, 1336 s
+
+The layout itself was not rebuilt for that change, since it touches only the
+scan ports' func-mode delays. The next rebuild of the flow takes it in.
 
 The static drop peaks on the west edge of the bus column, where the logic
 is densest and the M2 rails reach an M5 strap only every 10.8 um. It stands

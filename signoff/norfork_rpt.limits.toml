@@ -78,3 +78,9 @@ top_supply_layer = "M9"
 figure = "profile_latency_cycles"
 value = "bench_latency_cycles - 32800 / bench_lanes + 8200"
 max = 23000
+
+# outline frozen with the RTL: 251.964 x 181.440 um, from 62% utilization
+# at 1.4 to 1 with the die height a whole number of M8 grid pitches
+[[goal]]
+figure = "die_area_um2"
+max = 45716.4

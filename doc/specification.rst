@@ -688,10 +688,14 @@ clocks, resets and scan on the west edge, on M4.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails. M5 (10.8 um pitch) and M7 (21.6 um) carry
-vertical straps, and M6 (10.8 um) horizontal ones. M5 straps at 2.16 um pitch
-over each SRAM join its M4 supply pins. M8 and M9 carry 1.6 um straps and no
-signal, and the M9 straps (21.6 um pitch, full height) are the block's supply
+M1 and M2 carry the rails. M5 (5.4 um pitch) and M7 (21.6 um) carry
+vertical straps, and M6 (10.8 um) horizontal ones. The rails reach M5 at
+every strap, so no rail segment is fed from more than 5.4 um away, including
+the row ends beside the macro halos. The SRAMs draw about four fifths of the
+block's power, so each has a grid of its own: M5 straps at 2.16 um pitch join
+its M4 supply pins, and M6 and M7 straps at 5.4 um pitch carry its current up
+to the M8 straps above it, apart from the logic's grid. M8 and M9 carry
+1.6 um straps and no signal, and the M9 straps (21.6 um pitch, full height) are the block's supply
 pins, so that they continue into the instances above and below.
 
 Clocking

@@ -37,13 +37,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM grid: M5 straps over each macro join its M4 supply pins
+# SRAM grid
+# The SRAMs draw most of the block's current, so each gets its own M6 and M7
+# straps up to the core's M8 and keeps that current out of the logic's grid.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells {fakeram_256x64 fakeram7_128x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing \
   -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -spacing $sram_m6_spacing \
+  -pitch $sram_m6_pitch -offset $sram_m6_offset
+add_pdn_stripe -grid sram -layer M7 -width $sram_m7_width -spacing $sram_m7_spacing \
+  -pitch $sram_m7_pitch -offset $sram_m7_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

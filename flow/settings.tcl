@@ -66,7 +66,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m5_offset 1.0
 set m6_width 0.288
 set m6_spacing 0.096
@@ -86,6 +86,14 @@ set sram_m5_width 0.12
 set sram_m5_spacing 0.072
 set sram_m5_pitch 2.16
 set sram_m5_offset 0.5
+set sram_m6_width 0.288
+set sram_m6_spacing 0.096
+set sram_m6_pitch 5.4
+set sram_m6_offset 1.0
+set sram_m7_width 0.544
+set sram_m7_spacing 0.544
+set sram_m7_pitch 5.4
+set sram_m7_offset 1.0
 
 # placement
 set place_density 0.72

@@ -151,3 +151,12 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 16,016
+   * - 015 power grid
+     - 2
+     - GDS
+     - +31.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 15,850

@@ -192,13 +192,15 @@ early: $(BUILD)/place.def
 ci: cases function layout early
 	signoff run $(SIGNOFF_CONFIG) --only slack,routing,placement,macros,grid -j 4 --out $(SIGNOFF_OUT)/layout
 	$(MAKE) equiv EQUIV_STAGE=eco
-	$(MAKE) bus_flops slvt reset_x
+	$(MAKE) bus_flops slvt scan_shift scan_capture
+	$(MAKE) reset_x RESET_X_STAGE=eco
 
 # the whole sign-off on a layout rebuilt from this checkout, and the own checks
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j 4
 	$(MAKE) equiv EQUIV_STAGE=eco
-	$(MAKE) bus_flops slvt reset_x scan_shift clock_tree
+	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree
+	$(MAKE) reset_x RESET_X_STAGE=eco
 
 # scan shift through every chain of the final netlist, with lengths from the
 # stitching log
@@ -250,3 +252,6 @@ clock_tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF) scripts/check_clock_tree.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# checks and deliverables kept in their own includes
+include $(wildcard mk/*.mk)

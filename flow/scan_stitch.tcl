@@ -141,6 +141,8 @@ proc port_location {name} {
   list [$box xMin] [$box yMin]
 }
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set output_gate [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 # stitching
 # SDFH has QN alone, so each flop's SI takes the inverted state of the one
@@ -168,6 +170,16 @@ dict for {chain order} $chains {
     }
   }
 
+  # The chain reaches its port through an AND with scan_en, so that scan_out
+  # stays 0 in functional operation, as in the RTL, whatever the last flop
+  # holds. The gate's enable pin joins the scan enable tree below.
+  set gate [odb::dbInst_create $block $output_gate "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
+  place_near $gate {*}[port_location "scan_out\[$chain\]"]
+
   # the port buffer that placement left on the tied output takes the chain
   set out_net [$scan_out getNet]
   set out_driver [$out_net getFirstOutput]
@@ -191,6 +203,26 @@ dict for {chain order} $chains {
   }
   puts "scan_stitch: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# chain file
+# One line for each chain, followed by one line for each of its cells from
+# scan_in to scan_out, named as in the netlist.
+set chain_file [open $build/scan_chains.txt w]
+puts $chain_file "# norfork_rpt scan chains, written by flow/scan_stitch.tcl"
+dict for {chain order} $chains {
+  set first [lindex $order 0]
+  set clock [clock_port [$first findITerm CLK]]
+  puts $chain_file "chain $chain scan_in scan_in\[$chain\] scan_out scan_out\[$chain\] clock $clock edge rising scan_en scan_en length [llength $order]"
+  set position 0
+  foreach inst $order {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      error "scan_stitch: [$inst getName] is no rising edge scan flop"
+    }
+    puts $chain_file "cell $chain $position [string map {\\ {}} [$inst getName]] inverting"
+    incr position
+  }
+}
+close $chain_file
 
 # tie cells left without loads
 set removed_ties 0
@@ -222,7 +254,6 @@ puts "scan_stitch: $removed_ties tie cells removed"
 # tile of about 11 um at the pins, one per tile of about 54 um above them and
 # a root at the west pin, in place of the buffers and inverter pairs that
 # placement's repair put in for fanout alone.
-set scan_enable [[$block findBTerm scan_en] getNet]
 proc enable_pins {net inverted} {
   set pins {}
   foreach iterm [$net getITerms] {

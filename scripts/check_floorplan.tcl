@@ -368,9 +368,19 @@ proc clock_port {iterm} {
   return ""
 }
 
+# the AND that holds scan_out low in functional operation, when its other
+# input comes from scan_en
+proc enable_gate {inst iterm} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  from_scan_enable [[$inst findITerm $other] getNet]
+}
+
 # The next stage of a chain is the SI pin or the scan_out port reached from
 # a net through buffers, inverters and delay cells, which hold repair may
-# have put in.
+# have put in, and through the output gate.
 proc next_stage {net end depth} {
   if {$net eq $end} {
     return [list port $net]
@@ -384,7 +394,7 @@ proc next_stage {net end depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+    } elseif {([regexp {^(BUF|INV|HB)} $master] || [enable_gate $inst $iterm]) && $depth < 8} {
       set reached [next_stage [[$inst findITerm Y] getNet] $end [expr {$depth + 1}]]
       if {$reached ne ""} {
         lappend found $reached

@@ -113,6 +113,18 @@ module norfork_scan_tb;
       end
     end
 
+    // Each chain leaves through an AND with scan_en, so that scan_out is 0
+    // as soon as scan_en falls, whatever the chain holds.
+    scan_en = 1'b0;
+    #1;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (scan_out[chain] !== 1'b0) begin
+        mismatches[chain]++;
+        errors++;
+        $error("scan_shift: chain %0d, scan_out is %b with scan_en low, 0 expected", chain, scan_out[chain]);
+      end
+    end
+
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan_shift: chain %0d, %0d flops, %s, %0d mismatches", chain, length[chain],
                length[chain] % 2 ? "inverting" : "not inverting", mismatches[chain]);

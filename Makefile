@@ -189,7 +189,7 @@ early: $(BUILD)/place.def
 # The layout part of CI runs the flow through detailed routing and lets the
 # sign-off command judge slack and routing, so that a miss fails unless
 # signoff/pending lists it.
-ci: cases function layout early
+ci: cases function registers layout early
 	signoff run $(SIGNOFF_CONFIG) --only slack,routing,placement,macros,grid -j 4 --out $(SIGNOFF_OUT)/layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture

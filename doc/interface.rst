@@ -273,148 +273,10 @@ Register map
 The configuration registers are shadows in the ``ring_clk`` domain. The block
 works from an active copy in the ``clk`` domain, which is loaded from a
 committed set (see below). Unused bits read 0. Each register is 32 bits.
+The table is generated from ``doc/registers.toml``, which also gives the
+register map handed to SoC integration.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Bits
-     - Reset
-     - Meaning
-   * - 0x00
-     - ``ID``
-     - 31:0
-     - 0x4E525054
-     - read-only identification
-   * - 0x01
-     - ``STATUS``
-     - 5:0
-     - see below
-     - read-only status
-   * - 0x04
-     - ``PAIR_ID``
-     - 1:0
-     - 0
-     - camera pair of this instance
-   * - 0x05
-     - ``BAND_FIRST``
-     - 10:0
-     - 600
-     - first road-band row
-   * - 0x06
-     - ``BAND_LAST``
-     - 10:0
-     - 1000
-     - last road-band row
-   * - 0x07
-     - ``BEATS_PER_ROW``
-     - 7:0
-     - 240
-     - own beats in a row
-   * - 0x08
-     - ``CONF_MIN``
-     - 7:0
-     - 128
-     - least confidence
-   * - 0x09
-     - ``DISP_MIN``
-     - 15:0
-     - 16
-     - least disparity (1/16 pixel)
-   * - 0x0A
-     - ``DISP_MAX``
-     - 15:0
-     - 65535
-     - greatest disparity
-   * - 0x0B
-     - ``FOCAL_BASELINE``
-     - 15:0
-     - 6720
-     - focal length times baseline, pixel metres, 4 fractional bits
-   * - 0x0C
-     - ``BASELINE_MM``
-     - 15:0
-     - 300
-     - baseline in mm
-   * - 0x0D
-     - ``HORIZON_ROW``
-     - 10:0
-     - 540
-     - image row of the optical axis
-   * - 0x0E
-     - ``CAM_HEIGHT_MM``
-     - 15:0
-     - 1300
-     - camera height over the road, signed
-   * - 0x0F
-     - ``GATE_MM``
-     - 15:0
-     - 300
-     - half-width of the gate
-   * - 0x10
-     - ``TUKEY_C``
-     - 15:0
-     - 200
-     - Tukey cut-off in mm
-   * - 0x11
-     - ``TUKEY_INV``
-     - 23:0
-     - 83886
-     - 2^24 / ``TUKEY_C``, rounded
-   * - 0x12
-     - ``MEAS_PREC``
-     - 31:0
-     - 0x39D1B717 (4e-4)
-     - measurement precision in 1/mm², binary32
-   * - 0x13
-     - ``PIVOT_FLOOR``
-     - 31:0
-     - 0x358637BD (1e-6)
-     - least LDLT pivot, binary32
-   * - 0x14
-     - ``CONV_THRESH``
-     - 31:0
-     - 0x3F800000 (1.0)
-     - convergence threshold in mm, binary32
-   * - 0x15
-     - ``PROC_VAR``
-     - 31:0
-     - 0x42C80000 (100.0)
-     - process noise variance per frame in mm², binary32
-   * - 0x16
-     - ``INIT_MEAN``
-     - 31:0
-     - 0x00000000 (0.0)
-     - initial coefficient in mm, binary32
-   * - 0x17
-     - ``INIT_VAR``
-     - 31:0
-     - 0x49742400 (1e6)
-     - initial variance in mm², binary32
-   * - 0x20
-     - ``EGO_DIST``
-     - 15:0
-     - 0
-     - distance travelled in the frame, 1/256 m (ego-motion shadow)
-
-.. list-table:: ``STATUS`` bits
-   :header-rows: 1
-
-   * - Bit
-     - Meaning
-   * - 0
-     - the clk domain is in reset
-   * - 1
-     - a configuration commit is pending (not yet loaded)
-   * - 2
-     - an ego-motion commit is pending
-   * - 3
-     - the ring domain holds a committed configuration
-   * - 4
-     - the clk domain has an active configuration
-   * - 5
-     - 1 (a block with ``LANES`` = 4) or 0 (``LANES`` = 2)
+.. include:: registers.inc
 
 Bits 0 and 4 come from the clk domain through synchronizers, so they lag it
 by up to three ``ring_clk`` cycles.

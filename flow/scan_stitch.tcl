@@ -282,14 +282,26 @@ foreach iterm $enable_loads {
 
 # Each level groups its loads by tile and fence group, drives each group
 # from a new buffer at the loads' centroid, and returns the buffers' inputs.
-proc buffer_level {loads tile master prefix} {
+# A tile with more loads than max_loads is split along x, because the
+# densest tiles (the ring's shadow registers) hold over a hundred flops.
+proc buffer_level {loads tile master prefix max_loads} {
   global block
-  set groups [dict create]
+  set tiles [dict create]
   foreach iterm $loads {
     set inst [$iterm getInst]
     lassign [centre $inst] x y
     set key [list [expr {$x / $tile}] [expr {$y / $tile}] [bus_group $inst]]
-    dict lappend groups $key [list $iterm $x $y]
+    dict lappend tiles $key [list $iterm $x $y]
+  }
+  set groups [dict create]
+  dict for {key members} $tiles {
+    set count [llength $members]
+    set parts [expr {($count + $max_loads - 1) / $max_loads}]
+    set size [expr {($count + $parts - 1) / $parts}]
+    set sorted [lsort -integer -index 1 $members]
+    for {set part 0} {$part < $parts} {incr part} {
+      dict set groups [list {*}$key $part] [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
   }
   set inputs {}
   set index 0
@@ -320,9 +332,9 @@ proc buffer_level {loads tile master prefix} {
 }
 
 set leaf_inputs [buffer_level $enable_loads [expr {round(10.8 * $dbu)}] \
-  [$db findMaster BUFx4f_ASAP7_75t_L] scan_enable_leaf]
+  [$db findMaster BUFx4f_ASAP7_75t_L] scan_enable_leaf 32]
 set branch_inputs [buffer_level $leaf_inputs [expr {round(54.0 * $dbu)}] \
-  [$db findMaster BUFx12f_ASAP7_75t_L] scan_enable_branch]
+  [$db findMaster BUFx12f_ASAP7_75t_L] scan_enable_branch 32]
 set root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] scan_enable_root]
 set root_net [odb::dbNet_create $block scan_enable_root_net]
 [$root findITerm A] connect $scan_enable

@@ -33,11 +33,18 @@ proc arrival_summary {arrivals} {
   list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
-# registers on port paths, the scan ports included, as sign-off counts them
-proc port_registers {} {
+# registers on port paths, the scan ports included as sign-off counts them,
+# or the bus, ring and profile port rows alone
+proc port_registers {{scan 1}} {
+  set inputs {bus_in_* ring_in_* prof_ready}
+  set outputs {bus_out_* ring_out_* prof_valid prof_last prof_data*}
+  if {$scan} {
+    lappend inputs scan_in*
+    lappend outputs scan_out*
+  }
   set objects [concat \
-    [get_fanout -flat -endpoints_only -from [get_ports {bus_in_* ring_in_* prof_ready scan_in*}]] \
-    [get_fanin -flat -startpoints_only -to [get_ports {bus_out_* ring_out_* prof_valid prof_last prof_data* scan_out*}]]]
+    [get_fanout -flat -endpoints_only -from [get_ports $inputs]] \
+    [get_fanin -flat -startpoints_only -to [get_ports $outputs]]]
   set names {}
   foreach pin $objects {
     if {[get_property $pin is_port]} {
@@ -71,6 +78,17 @@ proc report_clock_arrivals {scenes} {
           incr ports
         }
       }
+      set row_low 0.0
+      set row_high 0.0
+      foreach pin [port_registers 0] {
+        if {[dict exists $arrivals $pin]} {
+          set gap [expr {[dict get $arrivals $pin] - $mean}]
+          set row_low [expr {min($row_low, $gap)}]
+          set row_high [expr {max($row_high, $gap)}]
+        }
+      }
+      puts [format "clock %s scene %s: bus, ring and profile port rows from %+.1f to %+.1f ps of the mean" \
+        $clock $scene $row_low $row_high]
       set macro_gaps {}
       foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -101,6 +119,124 @@ proc balance_port_leaves {clock scenes sizes tolerance} {
       break
     }
   }
+  size_port_branches $clock $scenes $sizes
+}
+
+# gaps of the bus, ring and profile port rows of a clock from the means: the
+# worst, where it lies, and the sum of squares beyond 5 ps that the branch
+# sizing lowers
+proc port_row_gap {clock means} {
+  set worst 0.0
+  set worst_pin {}
+  set excess 0.0
+  foreach name [port_registers 0] {
+    set pin [get_pins $name]
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+      continue
+    }
+    foreach {scene mean} $means {
+      set gap [expr {abs([pin_arrival $pin $clock $scene] - $mean)}]
+      set excess [expr {$excess + max(0.0, $gap - 5.0) ** 2}]
+      if {$gap > $worst} {
+        set worst $gap
+        set worst_pin $name
+      }
+    }
+  }
+  list $worst $worst_pin $excess
+}
+
+# mean arrival of every tenth register, which follows a branch's resizing
+# closely enough at a tenth of the time
+proc clock_means {clock scenes} {
+  set pins {}
+  set index 0
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[incr index] % 10 == 0} {
+      set master [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster]
+      if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set means {}
+  foreach scene $scenes {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [pin_arrival $pin $clock $scene]}]
+    }
+    lappend means $scene [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+
+# A branch whose driver is weak for its load is slow mostly at SS, where the
+# slew counts most, so its port rows are late at SS and early at FF and no
+# leaf size mends both. The buffers above the worst port row's leaf are sized
+# instead, each kept only where it brings the worst row closer to the mean.
+set port_row_limit 7.0
+
+proc size_port_branches {clock scenes sizes} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set means [clock_means $clock $scenes]
+  lassign [port_row_gap $clock $means] worst worst_pin excess
+  puts [format "size_port_branches: %s port rows start %.1f ps from the mean at %s" $clock $worst $worst_pin]
+  set tried {}
+  for {set round 1} {$round <= 8 && $worst > $::port_row_limit} {incr round} {
+    set inst [$block findInst [string range $worst_pin 0 end-4]]
+    set net [[$inst findITerm CLK] getNet]
+    set ancestors {}
+    for {set level 0} {$level < 4} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      if {$level > 0 && ![string match *_delay [$buffer getName]]} {
+        lappend ancestors $buffer
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    set improved 0
+    foreach buffer $ancestors {
+      if {[lsearch -exact $tried [$buffer getName]] >= 0} {
+        continue
+      }
+      lappend tried [$buffer getName]
+      set original [[$buffer getMaster] getName]
+      set best $original
+      set best_excess $excess
+      foreach size $sizes {
+        if {$size eq $original} {
+          continue
+        }
+        $buffer swapMaster [$db findMaster $size]
+        set trial_means [clock_means $clock $scenes]
+        lassign [port_row_gap $clock $trial_means] gap gap_pin trial_excess
+        if {$trial_excess < 0.95 * $best_excess && $gap < $worst + 1.0} {
+          set best $size
+          set best_excess $trial_excess
+        }
+      }
+      $buffer swapMaster [$db findMaster $best]
+      if {$best ne $original} {
+        set means [clock_means $clock $scenes]
+        lassign [port_row_gap $clock $means] worst worst_pin excess
+        puts [format "size_port_branches: %s from %s to %s, port rows within %.1f ps" \
+          [$buffer getName] $original $best $worst]
+        set improved 1
+        break
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  puts [format "size_port_branches: %s port rows end %.1f ps from the mean at %s" $clock $worst $worst_pin]
 }
 
 # worst and mean signed gap of the port registers on a leaf, and the worst
@@ -192,7 +328,7 @@ proc balance_pass {clock scenes sizes tolerance} {
     if {$gap <= $tolerance || $mean >= 0 || [string match *_delay [[[$feed getFirstOutput] getInst] getName]]} {
       continue
     }
-    set delay [odb::dbInst_create $block [$db findMaster $::leaf_delay_cell] ${leaf_name}_delay]
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $::leaf_delay_cells 0]] ${leaf_name}_delay]
     set delayed [odb::dbNet_create $block ${leaf_name}_delayed]
     $delayed setSigType CLOCK
     [$delay findITerm A] connect $feed
@@ -202,7 +338,21 @@ proc balance_pass {clock scenes sizes tolerance} {
     lassign [$leaf getLocation] x y
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
-    lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] delayed_gap
+
+    # A small delay buffer slows down more at SS than the tree does, so each
+    # delay size is tried with the leaf sized to it, and the closest pair kept.
+    set delayed_gap {}
+    foreach delay_size $::leaf_delay_cells {
+      $delay swapMaster [$db findMaster $delay_size]
+      lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] trial_gap
+      if {$delayed_gap eq "" || $trial_gap < $delayed_gap - 0.5} {
+        set delayed_gap $trial_gap
+        set best_delay $delay_size
+        set best_leaf [[$leaf getMaster] getName]
+      }
+    }
+    $delay swapMaster [$db findMaster $best_delay]
+    $leaf swapMaster [$db findMaster $best_leaf]
     if {$delayed_gap < $gap - 0.5} {
       incr changed
       continue

@@ -35,6 +35,14 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.v"]
 
+# The design's bench with the checkers of tb/norfork_assertions.sv bound into
+# the design. It stands apart because the design's own bench may not bind into
+# the design, and it does not count at a release.
+[[extra_bench]]
+top = "norfork_tb"
+files = ["tb/norfork_tb.sv", "tb/norfork_assertions.sv"]
+plusargs = ["+test=workload", "+test=stride", "+test=sparse", "+test=backpressure", "+test=clk_reset", "+test=ring_reset", "+test=ring", "+test=bus", "+test=intake", "+test=ego"]
+
 # reset inputs pass a two-flop synchronizer in their own domain
 [[crossing]]
 scheme = "reset"

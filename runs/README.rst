@@ -18,7 +18,8 @@ then the routed standard-cell area, without taps, fill and macros.
 
 The pictures ``norfork_rpt_placed.png`` and ``norfork_rpt_routed.png`` are
 drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
-placed and routed layouts of run 012 and scaled to 540 pixels wide.
+placed layout of run 012 and the routed layout of run 016, and scaled to 540
+pixels wide.
 The sign-off command's figures of its whole runs are kept in
 ``runs/signoff.csv`` (written by ``signoff run --record``).
 
@@ -160,3 +161,12 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 15,850
+   * - 016 port rows and scan enable
+     - 2
+     - GDS
+     - +31.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 15,960

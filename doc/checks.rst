@@ -1,14 +1,15 @@
 Norfork-RPT design checks
 =========================
 
-Besides the sign-off command, ``norfork_rpt`` is held to seven checks of its
+Besides the sign-off command, ``norfork_rpt`` is held to eight checks of its
 own. They cover what the command does not measure: the equivalence of each
 netlist of the flow with the RTL, the structure of the pixel bus pipeline,
 the threshold mix of the placed cells, the absence of unknown control
-outputs after reset, the scan chains in shift and the insertion delay and
-skew of both clock trees. Each check is a make target, exits with a non-zero code
-when a rule is broken, and also fails when it cannot run to the end (a missing
-input, a line it cannot parse, a tool error, or a proof without an answer).
+outputs after reset, the scan chains in shift and in capture and the
+insertion delay and skew of both clock trees. Each check is a make target,
+exits with a non-zero code when a rule is broken, and also fails when it
+cannot run to the end (a missing input, a line it cannot parse, a tool error,
+or a proof without an answer).
 Work files go to ``build/checks``.
 
 .. list-table::
@@ -34,7 +35,8 @@ Work files go to ``build/checks``.
      - utilization and aspect ratio, the grid repeating across the seam, the
        bus column and its keep-out, macro orientation R0 or MY, pin sides and
        identical north and south offsets and layers, signal layers M1 to M7,
-       M8 and M9 for the grid alone, scan flops and chains, and on the routed
+       M8 and M9 for the grid alone, scan flops and chains (no chain ending on
+       a synchronizer's first stage), and on the routed
        database no unrouted net and no router marker
      - placed or routed database (``scripts/check_floorplan.tcl``)
    * - ``make reset_x``
@@ -43,8 +45,14 @@ Work files go to ``build/checks``.
      - RTL, and the synthesized netlist or the netlist of a layout stage
    * - ``make scan_shift``
      - each of the 16 chains returns a shifted pattern at ``scan_out`` after
-       exactly its stitched length
+       exactly its stitched length, and ``scan_out`` is 0 once ``scan_en``
+       falls
      - netlist written from the final database, and the stitching log
+   * - ``make scan_capture``
+     - every scan cell holds its loaded bit by instance name, captures its own
+       ``D`` and leaves at its place in the chain file, and ``scan_out`` is 0
+       while ``scan_en`` is low
+     - netlist written from the final database, and the chain file
    * - ``make clock_tree``
      - insertion delay at most 380 ps and skew at most 60 ps on ``clk`` and
        ``ring_clk``, at the SS and FF corners
@@ -153,12 +161,49 @@ then return the pattern bit by bit. The SDFH flops have only ``QN``, so the
 pattern comes back inverted on a chain of odd length. Inputs change and
 outputs are sampled on the falling clock edge.
 
+After the last shift ``scan_en`` falls, and every ``scan_out`` bit must be 0
+within 1 ns. Only the chains whose last flop then holds a 1 test the output
+gate here.
+
 The check sees each chain as a shift register. It finds a chain that is
 broken, of another length or polarity, or joined to another chain's output,
 but not two flops that change places inside one chain, since the length and
-polarity are then the same. The stitching log names only the first and last
-flop of each chain, so the order inside a chain is not checked. Capture
-(``scan_en`` at 0 between shifts) is not simulated either.
+polarity are then the same. The order inside a chain and the capture are
+checked by ``make scan_capture``.
+
+Scan capture
+------------
+
+``make scan_capture`` simulates the same netlist with the same cell models,
+with the testbench ``tb/norfork_capture_tb.sv``. ``scripts/scan_cells.py``
+reads the chain file that the stitching writes (``SCAN_CHAIN_FILE``, by
+default ``scan_chains.txt`` in the build folder) and writes the bench's
+include, which holds each chain's length and inversions and reads the state
+(``QN``), ``D`` and ``CLK`` of every cell by its instance name. The script
+stops on a line that it cannot parse, a chain that is missing or given twice,
+a cell out of order or listed twice, or a count of cells that differs from
+the chain's length. A name that the netlist lacks stops the simulation.
+
+Both clocks run in phase at 100 MHz, ``rst_n`` and ``ring_rst_n`` are held
+high and the other inputs take random values for each pattern. Each of 12
+patterns is shifted in over 1,055 shifts (the longest chain), while the
+previous capture is shifted out. Patterns 0 to 10 give the cell at position
+``p`` of chain ``n`` bit ``k`` of ``p``, inverted on odd chains, so that any
+two cells of a chain differ in at least one pattern. Pattern 11 is random.
+For each pattern the testbench then
+
+#. compares the state of every cell with the bit it should hold,
+#. lowers ``scan_en``, checks that ``scan_out`` is 0, reads every ``D`` and
+   lets one rising edge of both clocks pass,
+#. compares each cell with its ``D`` inverted, or with its loaded bit where
+   the cell's ``CLK`` stayed low behind a closed clock gate,
+#. raises ``scan_en`` and compares ``scan_out`` of each chain, shift by shift,
+   with the captured bits in the order of the chain file.
+
+A cell whose ``CLK`` is unknown at the capture edge fails the check. A
+captured value that is unknown (from the SRAM outputs, whose contents are
+never written) is compared as unknown, so such a cell is only checked for
+its place in the chain.
 
 Clock tree
 ----------
@@ -191,6 +236,222 @@ The check stops with an error when a clock has no register, when a pin has no
 arrival, when an interface has no port register, or when a net of a clock has
 no parasitics in the SPEF. Tie cells and unused SRAM outputs have none, and
 are passed over.
+
+Bound assertions
+----------------
+
+``tb/norfork_assertions.sv`` binds checkers into the RTL for three rules that
+the ports do not show: the lane and solver clock gates stay closed while
+samples collect and open only around a pass or a solve, no SRAM is written
+while its logic is in reset, and the assembly's moment sum changes only on an
+edge that takes read data. They run in the second bench of the sign-off
+configuration, which repeats the ten runs of the testbench, so the sign-off
+coverage and mutant checks fail on a failed assertion. The mutant check
+simulates a flattened netlist, where only the checkers bound to the top's
+ports, the SRAM macros and the clock gate cells take part. The checkers and
+what each was seen to catch are listed in the testbench's own document.
+
+Views
+-----
+
+``make views`` writes the LEF abstract and the Liberty models at SS, TT and
+FF into ``build/views`` (``VIEWS``) from the final database, its SPEF and its
+netlist (``VIEWS_DB``, ``VIEWS_SPEF`` and ``VIEWS_NETLIST`` name others).
+Each corner is written by a run of its own with only that corner's
+libraries, because with several corners loaded the model takes the slow
+corner's clock-to-output. The constraints are the functional ones without
+``set_driving_cell`` (``constraints/norfork_rpt_views.sdc``), because the
+timing model counts a port's driving cell into every arc from that port,
+about 25 ps on the clocks. M8 and M9 get the resistance of the extraction
+rules (8.4e-3 and 8.9e-3), which the platform leaves at zero. The model gives
+the area of the cells inside, and the die's area is written in its place.
+
+``make views_check`` holds the views under check (``VIEWS_CHECKED``, by
+default the folder of ``make views``) to the routed macro, one corner a
+run. The macro is timed flat from the database and the SPEF. The view is
+timed as one instance in a wrapper with the netlist's ports. Both sides read
+the same libraries and constraints. Their port delays count from the clock
+edge at the clock port, so their slacks differ by the error of the view
+alone. The bound on the reset inputs ignores the clock latency, which no arc
+of a view can carry, so both sides time the resets as clocked inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``liberty_pins``, ``lef_pins``
+     - the pins and directions of the Liberty and the LEF are the ports of the
+       netlist, no more and no fewer
+   * - ``lef_supplies``, ``supply_layers``
+     - the LEF has VDD as power and VSS as ground, with shapes on M9 only
+   * - ``outline``
+     - the LEF and the database are 251.964 x 181.440 um
+   * - ``lef_shapes``
+     - every pin shape of the LEF, by layer and rectangle, is a shape of the
+       same pin in the database, and the reverse
+   * - ``obstructions``
+     - M1 to M7 are obstructed over the core, and M8 and M9 are obstructed
+   * - ``area``
+     - the Liberty area is the die area within 0.01 um²
+   * - ``input_capacitance``, ``output_capacitance``
+     - each pin's capacitance in the view is within 1% (at least 0.001 fF) of
+       the load on the port's net in the macro, its wire and pins
+   * - ``arcs_present``
+     - the view and the macro give the same set of port figures
+   * - one line for each condition, port class, figure and clock
+     - the worst setup and hold slack from each input and the earliest and
+       latest arrival at each output, by clock, are within 5 ps
+       (``VIEWS_TOLERANCE``) of the macro's
+
+The timing figures are read under two conditions. Under ``bare`` the inputs
+are undriven and the outputs carry the constraints' loads (3 fF, and 10 fF on
+``prof_*``). Under ``driven`` every data input is driven by the port buffer
+of the constraints and every output carries 10 fF, so that the view's tables
+are read away from their first points.
+
+The check stops with an error on a missing file, a pin list that cannot be
+read from the netlist, a port without a net, or a line of its own work files
+that it cannot parse.
+
+The view and the macro are timed by the same timer on the same SPEF. An error
+that both share, in the extraction or in the delay calculation, is therefore
+not seen, and the sign-off command's own extraction has read port figures a
+few picoseconds apart from the flow's. Each table is compared at two points
+only. Shift-mode timing is not in the views and is not checked, since
+``scan_en`` is held at 0. The obstruction rule does not look at the pins'
+access through the obstructions, which is untested until an SoC is routed
+against the abstract.
+
+Seam
+----
+
+``make seam_check`` reads the views alone (``VIEWS_CHECKED``). Its
+geometry part stands an upper instance of the LEF directly on a lower one,
+both in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``signal_pins``
+     - each ``bus_out_*`` and ``ring_out_*`` pin of the upper instance lies on
+       the south edge, and the ``bus_in_*`` or ``ring_in_*`` pin of the same
+       name lies on the north edge of the lower, on the same layer, at the
+       same x and with the same width; there are as many north as south pins
+   * - ``m9_VDD``, ``m9_VSS``
+     - the M9 strap spans that leave the north edge are those that leave the
+       south edge, and at least one strap runs the full height
+   * - ``m8_bands``
+     - the M8 straps keep one width and one pitch across the seam, from the
+       last band of the lower instance to the first band of the upper
+
+Its timing part wires the south pins of one instance of the view to the
+north pins of another, both clocked from one port, and times every seam bit
+at each corner. The clock uncertainty is that of the block (setup 25.25 ps,
+3% of the ``clk`` period, and 150 ps on ``ring_clk``, hold 8 ps), and the
+skew between the two instances' clock pins (``SEAM_SKEW``, 8 ps, as the
+integration notes allow) is added to it for setup and for hold. No derate is
+added, because the views carry the block's 5% on cells and wires already.
+Each bit must be launched from the upper instance's pin of the same name by
+the clock of its interface (``clk`` for the bus, ``ring_clk`` for the ring)
+and captured by the same clock, or it counts as not checked and fails. For
+hold the check also prints the largest skew that the worst bit would still
+allow.
+
+The port registers lie up to about 13 ps from their clock's mean arrival
+(the design review asks for 10 ps under R11). Their offsets are inside the views' arcs,
+so the seam check judges their effect on the seam directly. It does not
+measure the offsets themselves. The M9 rule compares one abstract with
+itself, so it finds a strap that stops short of an edge, not a strap moved
+whole, which ``lef_shapes`` of the views check finds against the database.
+The SoC's clock tree enters only as the skew figure.
+
+Views and seam results
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views views_check seam_check`` ran in 64 to 71 s on 4 threads, on copies of
+the final database, SPEF and netlist of run 015. Every item passed at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, view against macro
+     - Pin capacitance
+   * - SS
+     - -1.34 ps (``driven``, ring input setup, ``ring_in_data[0]``)
+     - within 0.0001 fF on 312 inputs and 340 outputs
+   * - TT
+     - -1.42 ps (the same item and port)
+     - within 0.0001 fF
+   * - FF
+     - -1.24 ps (the same item and port)
+     - within 0.0001 fF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` setup
+     - ``clk`` hold
+     - ``ring_clk`` setup
+     - ``ring_clk`` hold
+   * - SS
+     - +427.2 ps (``bus_in_sol``)
+     - +122.9 ps (``bus_in_data[178]``)
+     - +4,010.1 ps
+     - +197.7 ps
+   * - TT
+     - +552.5 ps
+     - +82.2 ps (``bus_in_data[178]``)
+     - +4,232.2 ps
+     - +140.2 ps
+   * - FF
+     - +621.3 ps
+     - +56.7 ps (``bus_in_data[186]``)
+     - +4,354.8 ps
+     - +104.7 ps
+
+The seam slacks include the 8 ps of skew, so hold at FF would still be met at
+64.7 ps of skew on ``clk``. The geometry part passed with 290 seam pins, 12
+full-height M9 straps on each net and 9 M8 bands at a pitch of 20.16 um,
+20.16 um apart across the seam. The FF model was also read by OpenSTA's
+``sta`` for the seam's worst hold path, which gave the same +56.74 ps.
+
+Each bad input below is a copy of the views with one change, checked with
+``VIEWS_CHECKED`` pointing at it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``views_check``
+     - SS model with 250 ps, about the clock latency, taken out of both
+       clock-to-output arcs of ``bus_out_data[5]``
+     - ``bus out early`` -237.52 ps and ``bus out late`` -262.27 ps at
+       ``bus_out_data[5]``, under both conditions, fail
+   * - ``views_check``
+     - FF model with the setup arcs of ``bus_in_data[9]`` 6 ps larger
+     - ``bus in setup`` -6.00 ps at ``bus_in_data[9]``, fail
+   * - ``views_check``
+     - LEF with ``bus_out_data[7]`` moved 0.096 um east
+     - ``lef_shapes`` fails at all three corners
+   * - ``seam_check``
+     - the same LEF
+     - ``signal_pins``: ``bus_out_data[7]`` at 111.936 um on
+       ``bus_in_data[7]`` at 111.840 um, fail
+   * - ``seam_check``
+     - LEF with the topmost M8 band 0.96 um higher
+     - ``m8_bands``: pitch broken, 19.2 um across the seam, fail
+   * - ``seam_check``
+     - FF model with the clock-to-output arcs of every ``bus_out_*`` pin
+       70 ps earlier, as if the south row were clocked that much earlier
+     - ``clk`` hold -13.3 ps at ``bus_in_data[186]``, fail
 
 Results
 -------
@@ -373,8 +634,53 @@ of ``clk`` with the constraints' derates left on is 75.7 ps at SS, above the
 
 The routed netlist fails ``reset_x`` because each stitched chain ends on
 ``scan_out``, and the last flop of chains 1 to 15 has no reset, so it holds an
-unknown value until the first shift. This miss stands until the chains end on
-flops with a reset or ``scan_out`` is held low outside ``shift`` mode.
+unknown value until the first shift. The stitching now drives each
+``scan_out`` through an AND gate with ``scan_en``. The checks below were run
+on that change, from the working tree after commit 0fcce8c, with the scan
+stitching repeated on a copy of the placed database of the build above and the
+netlist written from the result (the stitched netlist). The final database is
+a copy of the one above, stitched before the change. A routed netlist with the
+gates has not been checked yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+     - Run time
+   * - ``check``
+     - stitched database
+     - 13 checks pass, among them ``scan_chains`` with 16 chains and 16,684
+       flops, and the utilization and routed checks are skipped
+     - under 1 s
+   * - ``equiv``
+     - stitched netlist
+     - equivalent
+     - 29 s
+   * - ``reset_x``
+     - stitched netlist
+     - 4,788 ``clk`` and 800 ``ring_clk`` samples, none unknown
+     - 1 s for RTL and netlist
+   * - ``scan_shift``
+     - stitched netlist
+     - 16 chains, 1,119 shifts, no mismatch, pass
+     - under 1 s
+   * - ``scan_capture``
+     - stitched netlist
+     - 16 chains, 16,684 cells, 12 patterns, 13,715 shifts, no mismatch,
+       pass; 27,518 captures held by a closed clock gate and 434 unknown
+     - 18 s
+   * - ``scan_capture``
+     - final netlist, without the gates
+     - no load, capture or unload mismatch; ``scan_out`` not 0 with
+       ``scan_en`` low in all 12 patterns, fail
+     - 16 s
+
+The chain file of the repeated stitching lists the same lengths and end flops
+as the stitching log of the final database, and no load, capture or unload
+mismatch shows on the final netlist, so the order of the file is that of the
+final netlist.
 
 Each check was also run once on a bad input and failed.
 
@@ -424,6 +730,21 @@ Each check was also run once on a bad input and failed.
      - final netlist with the 202nd and 203rd flops of chain 7 in each other's
        places
      - pass, a listed miss of the check
+   * - ``scan_shift``
+     - final netlist, without the output gates
+     - 10 chains not 0 after ``scan_en`` falls, fail
+   * - ``scan_capture``
+     - stitched netlist with the 202nd and 203rd flops of chain 7 in each
+       other's places
+     - 4 load and 6 unload mismatches at positions 201 and 202 of chain 7,
+       fail
+   * - ``scan_capture``
+     - chain file with the names at positions 201 and 202 of chain 7
+       exchanged, on the stitched netlist
+     - 4 load and 6 unload mismatches, fail
+   * - ``scan_capture``
+     - chain file with a cell line cut short, and one cut off after chain 4
+     - unparsed line, and chains 5 to 15 missing, exit 2
    * - ``clock_tree``
      - final database with ``CLOCK_SKEW_LIMIT=40``
      - ``clk`` skew 49.5 ps at SS, fail
@@ -444,3 +765,12 @@ Each check was also run once on a bad input and failed.
      - routed database with a special signal net on M8 and a signal net
        routed on M8
      - ``routing_layers`` and ``grid_layers`` fail, exit 1
+   * - ``check``
+     - stitched database with ``u_rst_ring.stage1`` moved behind the last
+       flop of chain 0
+     - ``scan_chains`` fails with chain 0 ending on ``u_rst_ring.stage1``,
+       exit 1
+   * - ``check``
+     - stitched database with the output gate of chain 5 enabled from
+       ``rst_n``
+     - ``scan_chains`` fails with chain 5 broken, exit 1

@@ -27,6 +27,7 @@ checks, coverage or mutants, whose inputs did not change (``--only`` with
   PASS  ir           2 of 2 items passed, 2622 s
   FAIL  slack        30 of 36 items passed, 2012 s
         fail hold/func/FF: -0.003278 ns (at least 0), bus_in_data[201] to u_bus.north_data[201]$_DFF_P_/D; 3 of 34573 endpoints miss, by 0.003556 ns in all
+  SIGNOFF FAIL norfork_rpt (not signed off): 20 passed; failed: slack; not run: design, bench, coverage, mutants, rtl, frozen, antenna, power, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -181,16 +181,17 @@ cases:
 	python3 model/gen_cases.py --check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 # The layout part of CI runs the flow through detailed routing and lets the
 # sign-off command judge slack and routing, so that a miss fails unless
-# signoff/pending lists it.
+# signoff/pending lists it. The goals join the bench's latency to the die
+# area of the placement check, so they run with both.
 ci: cases function registers layout early
-	signoff run $(SIGNOFF_CONFIG) --only slack,routing,placement,macros,grid -j 4 --out $(SIGNOFF_OUT)/layout
+	signoff run $(SIGNOFF_CONFIG) --only slack,routing,placement,macros,grid,bench,goals -j 4 --out $(SIGNOFF_OUT)/layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture
 	$(MAKE) reset_x RESET_X_STAGE=eco

@@ -239,6 +239,72 @@ proc size_port_branches {clock scenes sizes} {
   puts [format "size_port_branches: %s port rows end %.1f ps from the mean at %s" $clock $worst $worst_pin]
 }
 
+# The SRAMs are clocked ahead of their registers (sram_clock_lead), and the
+# specification's skew counts their clock pins with the registers'. Each SRAM
+# leaf whose pin leads the latest register by more than the budget, at any of
+# the scenes, takes the largest size of the list that keeps it within it, or
+# else the size that leads least, of those that keep the edge at the pin
+# within the leaf slew limit. The budget counts midway between early and late
+# arrival, as pin_arrival does.
+proc limit_sram_lead {clock scenes sizes budget} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set latest {}
+  foreach scene $scenes {
+    lassign [arrival_summary [register_arrivals $clock $scene]] mean low high
+    lappend latest $scene $high
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk"]
+    if {$clock ni [lmap object [get_property $pin clocks] {get_name $object}]} {
+      continue
+    }
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_sram_* [[$driver getInst] getName]]} {
+      error "limit_sram_lead: [$inst getName] has no SRAM leaf of its own"
+    }
+    set leaf [$driver getInst]
+    set original [[$leaf getMaster] getName]
+    set lead [sram_lead $pin $clock $latest]
+    if {$lead <= $budget} {
+      continue
+    }
+    set best $original
+    set best_lead $lead
+    foreach size $sizes {
+      $leaf swapMaster [$db findMaster $size]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set trial [sram_lead $pin $clock $latest]
+      if {$slew > $::leaf_slew_limit} {
+        continue
+      }
+      if {$trial <= $budget || ($best_lead > $budget && $trial < $best_lead)} {
+        set best $size
+        set best_lead $trial
+      }
+    }
+    $leaf swapMaster [$db findMaster $best]
+    puts [format "limit_sram_lead: %s from %s to %s, lead %.1f to %.1f ps against %.1f" [$leaf getName] \
+      $original $best $lead [sram_lead $pin $clock $latest] $budget]
+    incr changed
+  }
+  puts "limit_sram_lead: $clock: $changed SRAM leaves resized"
+  return $changed
+}
+
+# how far an SRAM clock pin leads the latest register, worst over the scenes
+proc sram_lead {pin clock latest} {
+  set lead -1e9
+  foreach {scene high} $latest {
+    set lead [expr {max($lead, $high - [pin_arrival $pin $clock $scene])}]
+  }
+  return $lead
+}
+
 # worst and mean signed gap of the port registers on a leaf, and the worst
 # clock slew at its registers
 proc leaf_gap {leaf pins clock means} {
@@ -365,4 +431,106 @@ proc balance_pass {clock scenes sizes tolerance} {
   }
   puts "balance_port_leaves: $clock, [dict size $leaves] leaves drive port registers, $changed changed"
   return $changed
+}
+
+# Port budgets at each corner's own mean
+# The SDC counts port budgets from a reference register near the mean clock
+# arrival, chosen on the arrivals as they are timed when the SDC is read.
+# Read before the extracted parasitics, that register lay 7.8 ps late at FF
+# on run 016's routed layout, and the flow read +6.3 ps of hold on an input
+# that sign-off read at -3.3 ps; so each stage reads the SDC again once its
+# parasitics are in. Sign-off also reads it with one corner loaded, and so
+# takes a register near that corner's mean, where the flow, with both
+# corners loaded, takes one register for both. The flow therefore moves
+# every port budget by that register's offset from each corner's mean, and
+# by port_reference_guard more, in the direction that makes it stricter:
+# input hold and output setup by a late reference, input setup and output
+# hold by an early one. Sign-off's own reading is unchanged.
+proc reference_offsets {clock scenes} {
+  lassign [at_mean_arrival $clock] flag name option pin
+  if {$option ne "-reference_pin"} {
+    error "reference_offsets: no reference register for $clock"
+  }
+  set late 0.0
+  set early 0.0
+  foreach scene $scenes {
+    lassign [arrival_summary [register_arrivals $clock $scene]] mean
+    set offset [expr {[pin_arrival $pin $clock $scene] - $mean}]
+    puts [format "reference_offsets: %s scene %s: reference %s %+.1f ps from the mean" \
+      $clock $scene [get_full_name $pin] $offset]
+    set late [expr {max($late, $offset)}]
+    set early [expr {max($early, -$offset)}]
+  }
+  list [expr {$late + $::port_reference_guard}] [expr {$early + $::port_reference_guard}]
+}
+
+proc read_sdc_at_each_mean {sdc scenes} {
+  read_sdc $sdc
+  set ::port_offsets [dict create]
+  foreach clock {clk ring_clk} {
+    dict set ::port_offsets $clock [reference_offsets $clock $scenes]
+  }
+  rename ::set_input_delay ::port_budget_input_delay
+  rename ::set_output_delay ::port_budget_output_delay
+  proc ::set_input_delay {args} {
+    moved_port_delay ::port_budget_input_delay input $args
+  }
+  proc ::set_output_delay {args} {
+    moved_port_delay ::port_budget_output_delay output $args
+  }
+  set failed [catch {read_sdc $sdc} message]
+  rename ::set_input_delay {}
+  rename ::set_output_delay {}
+  rename ::port_budget_input_delay ::set_input_delay
+  rename ::port_budget_output_delay ::set_output_delay
+  if {$failed} {
+    error "read_sdc_at_each_mean: $message"
+  }
+}
+
+# One port delay command with its value moved by its clock's offsets. A
+# command that sets both the -min and -max value is split in two.
+proc moved_port_delay {command direction arguments} {
+  set clock {}
+  set value {}
+  set kinds {}
+  set rest {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    switch -- $word {
+      -clock {
+        set clock [lindex $arguments [incr index]]
+        lappend rest -clock $clock
+      }
+      -reference_pin {
+        lappend rest -reference_pin [lindex $arguments [incr index]]
+      }
+      -min - -max {
+        lappend kinds $word
+      }
+      default {
+        if {$value eq "" && [string is double -strict $word]} {
+          set value $word
+        } else {
+          lappend rest $word
+        }
+      }
+    }
+  }
+  if {$value eq "" || ![dict exists $::port_offsets $clock]} {
+    error "moved_port_delay: cannot read set_${direction}_delay $arguments"
+  }
+  if {![llength $kinds]} {
+    set kinds {-min -max}
+  }
+  lassign [dict get $::port_offsets $clock] late early
+  foreach kind $kinds {
+    switch -- $direction/$kind {
+      input/-min { set moved [expr {$value - $late}] }
+      input/-max { set moved [expr {$value + $early}] }
+      output/-max { set moved [expr {$value + $late}] }
+      output/-min { set moved [expr {$value - $early}] }
+    }
+    $command {*}[lrange $rest 0 end-1] $kind $moved [lindex $rest end]
+  }
 }

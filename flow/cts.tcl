@@ -204,9 +204,12 @@ detailed_placement
 
 # timing after the tree
 # The SDC is read again with the tree in place, so that the port budgets
-# count from the mean arrival of the built tree.
+# count from the mean arrival of the built tree. The reference register is
+# chosen from the arrivals as timed when the SDC is read, so the parasitics
+# are estimated first, and again after it for the loads it sets.
 set ::clock_tree_built 1
-read_sdc $sdc_func
+estimate_parasitics -placement
+read_sdc_at_each_mean $sdc_func {ss ff}
 estimate_parasitics -placement
 report_clock_arrivals {ss ff}
 report_worst_slack -max -digits 1
@@ -214,7 +217,10 @@ report_worst_slack -min -digits 1
 
 # port registers to the mean arrival
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
+limit_sram_lead clk {ss ff} $leaf_sizes $sram_skew_budget
 detailed_placement
+estimate_parasitics -placement
+read_sdc_at_each_mean $sdc_func {ss ff}
 estimate_parasitics -placement
 report_clock_arrivals {ss ff}
 

@@ -22,9 +22,14 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set block [ord::get_db_block]
+# The port budgets count from a register chosen on the arrivals as timed
+# when the SDC is read, so the SDC is read again on each extraction, and
+# the parasitics once more after it for the loads it sets.
 proc extracted_timing {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build/eco.spef
+  read_spef $::build/eco.spef
+  read_sdc_at_each_mean $::sdc_func {ss ff}
   read_spef $::build/eco.spef
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
@@ -48,6 +53,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [cell_state]
   global_route -start_incremental
   balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
+  limit_sram_lead clk {ss ff} $leaf_sizes $sram_skew_budget
   if {$setup >= 0 && $hold >= 0 && $before eq [cell_state]} {
     global_route -end_incremental
     break

@@ -37,6 +37,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final/norfork_rpt.spef
 read_spef $final/norfork_rpt.spef
+read_sdc_at_each_mean $sdc_func {ss ff}
+read_spef $final/norfork_rpt.spef
 
 report_clock_arrivals {ss ff}
 report_worst_slack -max -digits 1

@@ -35,6 +35,9 @@ proc routed_overflow {command} {
 }
 set overflow [routed_overflow {global_route -congestion_report_file $build/reports/congestion.rpt -verbose}]
 puts "route: overflow $overflow after global route"
+# the port budgets from the mean arrival on global routes
+estimate_parasitics -global_routing
+read_sdc_at_each_mean $sdc_func {ss ff}
 estimate_parasitics -global_routing
 report_clock_arrivals {ss ff}
 report_worst_slack -max -digits 1

@@ -109,6 +109,12 @@ set cts_max_skew 30
 set cts_ndr root_only
 set hold_margin 5
 set sram_clock_lead 1
+# The SRAM clock pins lead the latest register by at most this much (ps,
+# midway between early and late). The own clock tree check reads skew from
+# the earliest early to the latest late arrival, which on run 016 lay 14 ps
+# wider than the midway figures, so the budget keeps 4 ps from the
+# specification's 60.
+set sram_skew_budget 42.0
 
 # Setup repair after the tree aims past zero by this much (ps), because
 # repair on estimated wires otherwise trades the slack for area.
@@ -120,6 +126,11 @@ set setup_margin 15
 # (ps, at the slow corner) is not taken.
 set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set port_tolerance 2.0
+# The flow moves each port budget by the offset of its reference register
+# from each corner's mean and by this much more (ps); see read_sdc_at_each_mean.
+# The flow's extraction and sign-off's gave hold on one input 2.6 ps apart
+# at SS on run 016.
+set port_reference_guard 2.0
 set leaf_slew_limit 45.0
 set leaf_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -371,9 +371,9 @@ The SoC's clock tree enters only as the skew figure.
 Views and seam results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views views_check seam_check`` ran in 64 to 71 s on 4 threads, on copies of
-the final database, SPEF and netlist of run 015. Every item passed at every
-corner.
+``make views_check seam_check`` ran on the final database, SPEF and netlist
+of run 017 (commit 3636e93). Every item passed at every corner. The bad
+inputs further below were tried on the views of run 015.
 
 .. list-table::
    :header-rows: 1
@@ -382,13 +382,13 @@ corner.
      - Largest difference, view against macro
      - Pin capacitance
    * - SS
-     - -1.34 ps (``driven``, ring input setup, ``ring_in_data[0]``)
+     - -1.43 ps (``driven``, scan input setup, ``scan_in[0]``)
      - within 0.0001 fF on 312 inputs and 340 outputs
    * - TT
-     - -1.42 ps (the same item and port)
+     - +1.64 ps (``driven``, scan input hold, ``scan_in[0]``)
      - within 0.0001 fF
    * - FF
-     - -1.24 ps (the same item and port)
+     - +1.60 ps (the same item and port)
      - within 0.0001 fF
 
 .. list-table::
@@ -400,26 +400,25 @@ corner.
      - ``ring_clk`` setup
      - ``ring_clk`` hold
    * - SS
-     - +427.2 ps (``bus_in_sol``)
-     - +122.9 ps (``bus_in_data[178]``)
-     - +4,010.1 ps
-     - +197.7 ps
+     - +428.0 ps (``bus_in_data[211]``)
+     - +143.8 ps (``bus_in_data[216]``)
+     - +3,720.2 ps
+     - +198.4 ps
    * - TT
-     - +552.5 ps
-     - +82.2 ps (``bus_in_data[178]``)
-     - +4,232.2 ps
-     - +140.2 ps
+     - +551.9 ps
+     - +98.4 ps (``bus_in_data[156]``)
+     - +4,048.6 ps
+     - +139.6 ps
    * - FF
-     - +621.3 ps
-     - +56.7 ps (``bus_in_data[186]``)
-     - +4,354.8 ps
-     - +104.7 ps
+     - +618.6 ps
+     - +64.8 ps (``bus_in_data[62]``)
+     - +4,236.5 ps
+     - +105.4 ps
 
 The seam slacks include the 8 ps of skew, so hold at FF would still be met at
-64.7 ps of skew on ``clk``. The geometry part passed with 290 seam pins, 12
+72.8 ps of skew on ``clk``. The geometry part passed with 290 seam pins, 12
 full-height M9 straps on each net and 9 M8 bands at a pitch of 20.16 um,
-20.16 um apart across the seam. The FF model was also read by OpenSTA's
-``sta`` for the seam's worst hold path, which gave the same +56.74 ps.
+20.16 um apart across the seam.
 
 Each bad input below is a copy of the views with one change, checked with
 ``VIEWS_CHECKED`` pointing at it.

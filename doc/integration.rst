@@ -49,7 +49,7 @@ Both enter through a two-flop synchronizer, and the block bounds them to one
 period without a hold check.
 
 The table summarises the pins of the abstract written from the routed
-database of run 015. It was read off the LEF, which remains the reference
+database of run 017. It was read off the LEF, which remains the reference
 for every single offset. Offsets count from the lower left corner of the
 die. Every signal pin is a rectangle of 0.024 by 0.084 um that touches its
 edge, upright on M5 and lying on M4. Within a group the offset rises with the
@@ -130,7 +130,7 @@ Liberty models counts from the clock pin and so contains the block's clock
 latency. The models also give the latency itself, as the least and greatest
 clock tree path of each clock pin, so that the SoC can balance the macro's
 clock pins against its own registers. The figures below are the rising edge
-from an ideal edge at the pin, read from the views of run 015 with the
+from an ideal edge at the pin, read from the views of run 017 with the
 derates that the views contain.
 
 .. list-table::
@@ -140,14 +140,14 @@ derates that the views contain.
      - ``clk`` (ps)
      - ``ring_clk`` (ps)
    * - SS
-     - 211.1 to 269.9
-     - 182.3 to 194.5
+     - 213.4 to 264.8
+     - 164.0 to 175.9
    * - TT
-     - 158.6 to 201.1
-     - 143.2 to 151.7
+     - 162.3 to 202.1
+     - 129.5 to 138.8
    * - FF
-     - 128.8 to 170.6
-     - 120.3 to 127.6
+     - 133.1 to 172.4
+     - 109.1 to 117.9
 
 Seam skew
 ~~~~~~~~~
@@ -157,8 +157,8 @@ instance to the north flop row of the next without logic. The SoC's tree must
 bring each clock to the clock pins of two abutted instances within 8 ps of
 each other, at every corner. This is the skew that the seam check assumes.
 It adds the skew to the clock uncertainty for setup and for hold, so it
-counts whichever instance is clocked later. On the views of run 015 the
-tightest seam path is hold of ``clk`` at FF, with +56.7 ps of slack at this
+counts whichever instance is clocked later. On the views of run 017 the
+tightest seam path is hold of ``clk`` at FF, with +64.8 ps of slack at this
 skew. That margin belongs to the check's result and does not widen the 8 ps
 that the SoC must meet.
 
@@ -243,6 +243,11 @@ die and continue into the straps of the instances above and below. The SoC
 feeds them at its bumps or its own grid, and the block's static IR-drop
 budget counts from those straps, so the SoC's own drop adds to it. M8 and M9
 carry no signals of the block.
+
+With ideal supplies on the 36 M9 pin shapes of each rail, the block's static
+drop at SS was 1.23% on VDD and 1.40% on VSS in run 017, at 116.2 mW. The
+SoC's grid and bumps may therefore drop at most 1.6% of the supply up to the
+M9 straps on either rail, to keep the specification's 3% in all.
 
 Hand-off
 --------

@@ -18,7 +18,7 @@ then the routed standard-cell area, without taps, fill and macros.
 
 The pictures ``norfork_rpt_placed.png`` and ``norfork_rpt_routed.png`` are
 drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
-placed layout of run 012 and the routed layout of run 016, and scaled to 540
+placed layout of run 012 and the routed layout of run 017, and scaled to 540
 pixels wide.
 The sign-off command's figures of its whole runs are kept in
 ``runs/signoff.csv`` (written by ``signoff run --record``).
@@ -170,3 +170,12 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 15,960
+   * - 017 port reference and SRAM clock lead
+     - 2
+     - GDS
+     - +33.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 15,987

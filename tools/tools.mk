@@ -17,3 +17,6 @@ sim_gates = $(call sim_rtl,$(1),$(2)) -nospecify
 
 # cell models from the slow libraries, without the macros
 CELL_MODELS = gatesyn models $$(tclsh scripts/slow_libs.tcl | grep -v fakeram | sed 's/^/--lib /') -o
+
+# equivalence of the RTL solver and a copy with one sign-off mutant
+MUTANT_EQUIV = tools/mutant_equiv.sh

@@ -195,7 +195,7 @@ ci: cases function registers layout early
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) views_check seam_check
+	$(MAKE) views_check seam_check mutant_proofs
 
 # the whole sign-off on a layout rebuilt from this checkout, and the own checks
 signoff: layout
@@ -203,7 +203,7 @@ signoff: layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) views_check seam_check
+	$(MAKE) views_check seam_check mutant_proofs
 	$(MAKE) handoff
 
 # scan shift through every chain of the final netlist, with lengths from the

@@ -57,6 +57,11 @@ Work files go to ``build/checks``.
      - insertion delay at most 380 ps and skew at most 60 ps on ``clk`` and
        ``ring_clk``, at the SS and FF corners
      - final database and its SPEF
+   * - ``make mutant_proofs``
+     - the two control mutants that survive the sign-off mutant check
+       (``tag_valid[2]``, ``asm_port``) cannot change what the solver uses,
+       by k-induction, and each proof fails on a broken copy
+     - RTL of the solver (``formal/``)
 
 The tools and options behind each target are listed in ``tools/``.
 

@@ -86,3 +86,7 @@ check on the routed netlist, the views at every corner (largest difference
 1.64 ps) and the seam (``clk`` hold +64.8 ps at FF with 8 ps of skew). The
 hand-off wrote 12 files. The two mutants that survive the design's own bench
 (``tag_valid[2]`` and ``asm_port``) are unchanged.
+
+``signoff run --release`` on the same build then passed too (29 checks, 43
+minutes with four jobs), with coverage and mutants judged on the design's own
+bench alone.

@@ -90,3 +90,8 @@ hand-off wrote 12 files. The two mutants that survive the design's own bench
 ``signoff run --release`` on the same build then passed too (29 checks, 43
 minutes with four jobs), with coverage and mutants judged on the design's own
 bench alone.
+
+The same two runs on a clean checkout of commit 8b55fa2, which adds the
+documents and the mutant proofs, rebuilt a routed netlist identical to the
+first (same checksum) and passed with the same figures. ``make signoff`` there
+also ran ``make mutant_proofs``, which passed.

@@ -4,7 +4,7 @@ ECO_RTL_DIR := $(ECO_BUILD)/rtl
 ECO_PATCH := eco/sram_clock_gate.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
 
-.PHONY: eco_rtl
+.PHONY: eco_rtl eco_bench eco_bench_gates
 
 eco_rtl: $(ECO_RTL) $(ECO_BUILD)/design.json
 
@@ -22,3 +22,50 @@ $(ECO_RTL) &: $(call stamp,$(RTL) $(ECO_PATCH))
 
 $(ECO_BUILD)/design.json: design.json scripts/eco_design.py $(ECO_RTL)
 	python3 scripts/eco_design.py design.json $(ECO_RTL_DIR) $@
+
+# bench runs of the design description, each with the clk period last
+ECO_BENCH := $(ECO_BUILD)/bench
+ECO_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv
+ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+ECO_PERIOD := +period_ns=0.84175
+
+# Each run must exit 0, end in BENCH PASS, report no error and print the
+# checker's summary, which is missing when the checker is bound to nothing.
+define eco_runs
+	@mkdir -p $(2)
+	@failed=0; \
+	for run in $(3); do \
+	  name=$${run#+test=}; log=$(2)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(call $(4),$(1),norfork_tb) $$run $(ECO_PERIOD) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  summary=$$(grep -m1 "^sram_clock: [0-9]* macros" $$log); \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -Eq "^(ERROR|FATAL)|BENCH FAIL" $$log && [ -n "$$summary" ]; then \
+	    printf '$(5): %-12s PASS %6.1f s  %s\n' $$name $$seconds "$$summary"; \
+	  else \
+	    printf '$(5): %-12s FAIL %6.1f s  exit %s\n' $$name $$seconds $$status; \
+	    grep -E "^(ERROR|FATAL)|BENCH|^sram_clock" $$log | head -10; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+eco_bench: $(ECO_RTL) $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) design.json
+	@mkdir -p $(ECO_BENCH)/rtl
+	printf '%s\n' $(ECO_RTL) $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BENCH)/rtl.f
+	$(call eco_runs,$(ECO_BENCH)/rtl.f,$(ECO_BENCH)/rtl,$(ECO_RUNS),sim_rtl,eco_bench)
+
+# A gate netlist is run on the workload, which reaches every SRAM, and on the
+# two runs with clk resets in mid-traffic; the other runs are left to the RTL.
+ECO_BENCH_NETLIST ?= $(ECO_BUILD)/final/norfork_rpt.v
+ECO_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus
+
+$(ECO_BENCH)/cells.v: $(SETTINGS)
+	@mkdir -p $(dir $@)
+	$(CELL_MODELS) $@ > $(ECO_BENCH)/cells.log 2>&1 || (tail -20 $(ECO_BENCH)/cells.log; exit 1)
+
+eco_bench_gates: $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES)
+	@mkdir -p $(ECO_BENCH)/gates
+	printf '%s\n' $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BENCH)/gates.f
+	$(call eco_runs,$(ECO_BENCH)/gates.f,$(ECO_BENCH)/gates,$(ECO_GATE_RUNS),sim_gates,eco_bench_gates)

@@ -4,7 +4,7 @@ ECO_RTL_DIR := $(ECO_BUILD)/rtl
 ECO_PATCH := eco/sram_clock_gate.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
 
-.PHONY: eco_rtl eco_bench eco_bench_gates
+.PHONY: eco_rtl eco_bench eco_bench_gates eco_gate_check_bad
 
 eco_rtl: $(ECO_RTL) $(ECO_BUILD)/design.json
 
@@ -69,3 +69,46 @@ eco_bench_gates: $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(SIM_MODELS) $(ECO_C
 	@mkdir -p $(ECO_BENCH)/gates
 	printf '%s\n' $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BENCH)/gates.f
 	$(call eco_runs,$(ECO_BENCH)/gates.f,$(ECO_BENCH)/gates,$(ECO_GATE_RUNS),sim_gates,eco_bench_gates)
+
+# Each check of the SRAM clock checker must fail on a copy of the patched RTL
+# broken for it, and the gate check also on the release 1.0 RTL, whose macros
+# are clocked in every cycle. The copies differ from the patched RTL in one
+# line each.
+ECO_BAD := $(ECO_BUILD)/bad
+
+# name, file, line, text and its replacement
+define eco_bad_copy
+	@rm -rf $(ECO_BAD)/$(1) && mkdir -p $(ECO_BAD)/$(1)
+	cp $(ECO_RTL) $(ECO_BAD)/$(1)/
+	python3 scripts/rtl_copy.py $(ECO_RTL_DIR)/$(2) $(ECO_BAD)/$(1)/$(2) --edit $(3) "$(4)" "$(5)"
+	printf '%s\n' $(patsubst $(ECO_RTL_DIR)/%,$(ECO_BAD)/$(1)/%,$(ECO_RTL)) $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BAD)/$(1).f
+endef
+
+# name and the message that the checker must give
+define eco_bad_run
+	@start=$$(date +%s.%N); \
+	$(call sim_rtl,$(ECO_BAD)/$(1).f,norfork_tb) +test=workload $(ECO_PERIOD) > $(ECO_BAD)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	first=$$(grep -m1 -E "^ERROR: .*sram_clock: .*$(2)" $(ECO_BAD)/$(1).log); \
+	if [ $$status -ne 0 ] && [ -n "$$first" ]; then \
+	  printf 'eco_gate_check_bad: %-20s fails as it must %5.1f s  %s\n' $(1) $$seconds "$${first#*sram_clock: }"; \
+	else \
+	  echo "eco_gate_check_bad: $(1) was not caught by the checker (exit $$status)"; \
+	  grep -E "^(ERROR|FATAL)|BENCH|^sram_clock" $(ECO_BAD)/$(1).log | head -10; \
+	  exit 1; \
+	fi
+endef
+
+eco_gate_check_bad: $(ECO_RTL) $(RTL) $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) scripts/rtl_copy.py
+	$(call eco_bad_copy,held_open,norfork_sram_128x64.sv,17,(en),(1'b1))
+	$(call eco_bad_copy,held_closed,norfork_sram_128x64.sv,17,(en),(1'b0))
+	$(call eco_bad_copy,enabled_in_reset,norfork_moment_store.sv,80,sol_en;,sol_en || rst;)
+	$(call eco_bad_copy,enabled_after_reset,norfork_moment_store.sv,80,sol_en;,sol_en || (rst_q & ~rst);)
+	$(call eco_bad_copy,unknown_enable,norfork_moment_store.sv,80,sol_en;,sol_en || 1'bx;)
+	printf '%s\n' $(RTL) $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BAD)/release_1_0.f
+	$(call eco_bad_run,held_open,u_ldlt_store\.u_macro[^:]*: macro clock rose in a cycle with ce_in low)
+	$(call eco_bad_run,held_closed,u_ldlt_store\.u_macro[^:]*: 0 macro clock rises in a cycle with ce_in high)
+	$(call eco_bad_run,enabled_in_reset,u_moment_store\.u_sram\.u_macro[^:]*: ce_in high in cycle 2 of the internal reset)
+	$(call eco_bad_run,enabled_after_reset,u_moment_store\.u_sram\.u_macro[^:]*: ce_in high in the first cycle after the internal reset)
+	$(call eco_bad_run,unknown_enable,u_moment_store\.u_sram\.u_macro[^:]*: ce_in unknown)
+	$(call eco_bad_run,release_1_0,macro clock rose in a cycle with ce_in low)

@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second set of cases was worked through the plan later. Each finding
-below names the failing case, its severity, the fix that the specification
-now carries, and the testbench run or flow check that covers it. Bench runs
+and a second set of cases was worked through the plan later. The plan of
+release 1.1 (the architecture, section Release 1.1) was reviewed in one more
+round, which gave G1 and G2. Each finding below names the failing case, its
+severity, the fix that the specification now carries, and the testbench run
+or flow check that covers it. Bench runs
 are named as in the testbench description (``tb/README.rst``).
 
 .. list-table::
@@ -155,6 +157,30 @@ are named as in the testbench description (``tb/README.rst``).
      - An own beat of a new frame number during a collection restarts the
        collection.
      - bench run ``intake``
+   * - G1
+     - An SRAM gate whose enable is stuck at 1 clocks the macro in every
+       cycle, as release 1.0 does. No port shows it, and the sign-off mutant
+       check proves such a mutant equal and sets it aside.
+     - serious
+     - A checker in a file of its own, bound to each SRAM macro, asserts that
+       the macro's clock rises in func mode exactly in the cycles with
+       ``ce_in`` high. The 1.0 testbench stays as it is.
+     - ``tb/norfork_sram_clock_checks.sv`` in every run of ``make
+       eco_bench`` (patched RTL) and ``make eco_bench_gates`` (ECO netlist);
+       seen to fail on a gate held open by ``make eco_gate_check_bad``; the
+       sign-off power on the workload (status open: measured in the ECO
+       runs)
+   * - G2
+     - A reset force inside the gate wrapper gives all 18 macros clock edges
+       in reset with ``ce_in`` low, against "exactly in the cycles in which
+       ``ce_in`` is high".
+     - minor
+     - The force applies to the lane and solver enables only, outside the
+       gate wrapper, so the SRAM gates are closed in reset.
+     - the four-state reset check on the routed ECO netlist (``make
+       reset_x`` on it); the G1 checker across each reset, which also
+       requires ``ce_in`` low from the third cycle of the internal reset and
+       in the first cycle after it (status open: measured in the ECO runs)
 
 The four-lane build's workload run (``make latency4`` on commit 3636e93) gave
 a profile latency of 14,611 cycles against the specification's 23,000. The seam check of run 017 met ``clk`` hold at FF by

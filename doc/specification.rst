@@ -124,6 +124,24 @@ their reset. The clock gates of the fit lanes and of the solver are otherwise
 open only while a pass or a solve runs, so that they idle while samples
 collect. Their test enable is ``scan_en``.
 
+Release 1.1 adds a clock gate in front of each of the 18 SRAM macros, in the
+macro's wrapper (``u_clock_gate``). Its enable is the wrapper's ``en``, the
+signal that drives the macro's ``ce_in``, and its test enable is ``scan_en``.
+A macro therefore sees a rising clock edge exactly in the cycles in which it
+is accessed, and in every cycle of ``shift`` mode. The LDLT store's wrapper is
+clocked by the solver gate, so its macro is clocked only while both gates are
+open. The read-data register of each wrapper stays on the wrapper's clock.
+
+In release 1.1 the forced-on enable of the internal reset applies to the lane
+and solver gates only, and stays outside the gate wrapper. The SRAM gates
+follow ``en`` alone, so they are closed in reset. ``en`` is low from the third
+cycle of the internal reset and in the first cycle after it. In the first two
+cycles of a reset, a unit that has not yet registered the reset may still
+access its memory, as in release 1.0.
+
+Release 1.1 changes nothing seen at the ports: the ports, the registers, the
+cycle counts and the outputs are those of release 1.0.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -644,6 +662,27 @@ Memories
 Every SRAM is single-port with one cycle of read latency and sits behind a
 wrapper that registers its read data next to the macro. The kit ships no model
 of fakeram7_128x64, so the project writes its own.
+
+Power
+-----
+
+Release 1.0 draws 116.2 mW at SS on the sign-off workload (run 017), 92.5 mW
+of it in the 18 SRAMs. Of these, 35.2 mW are fixed figures that the sign-off
+power configuration adds to each SRAM (2.0 mW for each 256x64 macro and
+1.2 mW for the 128x64), and 57.3 mW are the macros' own Liberty power:
+55.0 mW on the clock pins (3.20 mW for each 256x64 macro and 0.69 mW for the
+128x64) and 2.3 mW of leakage. The
+Liberty views charge the clock pin on every edge, whatever ``ce_in`` is, and
+in release 1.0 every SRAM clock pin toggles in every cycle.
+
+Release 1.1 gates each SRAM clock with the macro's enable (see Clocks, resets
+and modes). The architecture, section Release 1.1, estimates that a bank is
+enabled in about one cycle in sixteen, so most of the clock-pin power goes,
+while the per-macro figures and the leakage stay. The target of release 1.1
+is at most 70 mW at SS on the same workload. The measured figure is given in
+the README.
+
+.. TODO(power)
 
 Floorplan
 ---------

@@ -186,25 +186,37 @@ function:
 early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-# The layout part of CI runs the flow through detailed routing and lets the
-# sign-off command judge slack and routing, so that a miss fails unless
-# signoff/pending lists it. The goals join the bench's latency to the die
-# area of the placement check, so they run with both.
-ci: cases function registers layout early
-	signoff run $(SIGNOFF_CONFIG) --only slack,routing,placement,macros,grid,bench,goals -j 4 --out $(SIGNOFF_OUT)/layout
-	$(MAKE) equiv EQUIV_STAGE=eco
-	$(MAKE) bus_flops slvt scan_shift scan_capture
-	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) views_check seam_check mutant_proofs
+# The layout part of CI builds the 1.0 flow through detailed routing and the
+# release 1.1 ECO on top of it, and lets the sign-off command judge slack,
+# routing, power and the goals of the ECO configuration, so that a miss fails
+# unless signoff/pending lists it. The goals join the bench's latency and the
+# workload's power to the die area of the placement check, so they run with
+# all three.
+ECO_CONFIG := signoff/norfork_rpt-eco.toml
 
-# the whole sign-off on a layout rebuilt from this checkout, and the own checks
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j 4
+ci: cases function registers layout early eco_layout eco_bench eco_gate_check_bad
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco_function
+	signoff run $(ECO_CONFIG) --only slack,routing,placement,macros,grid,bench,power,goals -j 4 --out $(SIGNOFF_OUT)/eco_layout
+	$(MAKE) eco_equiv eco_bus_flops eco_slvt eco_scan eco_reset_x
+
+# The whole sign-off of release 1.0 and of the release 1.1 ECO, side by side
+# on a layout rebuilt from this checkout, then the own checks of both, and the
+# views and hand-off of 1.1. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: layout eco_layout eco_rtl
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt.log 2>&1 & release_1_0=$$!; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt-eco.log 2>&1 & release_1_1=$$!; \
+	wait $$release_1_0; status_1_0=$$?; wait $$release_1_1; status_1_1=$$?; \
+	grep -E "^(FAIL|SIGNOFF)" $(SIGNOFF_OUT)/norfork_rpt.log $(SIGNOFF_OUT)/norfork_rpt-eco.log; \
+	test $$status_1_0 -eq 0 && test $$status_1_1 -eq 0
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) views_check seam_check mutant_proofs
-	$(MAKE) handoff
+	$(MAKE) eco_own_checks eco_bench eco_gate_check_bad
+	$(MAKE) eco_views_check eco_seam_check eco_lef_pins mutant_proofs
+	$(MAKE) eco_handoff
 
 # scan shift through every chain of the final netlist, with lengths from the
 # stitching log

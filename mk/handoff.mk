@@ -8,6 +8,7 @@ HANDOFF_FINAL_NETLIST ?= $(FINAL).v
 HANDOFF_NETLIST ?= $(CHECKS)/netlists/eco.v
 HANDOFF_HINTS ?= $(BUILD)/synth/stages
 HANDOFF_SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+HANDOFF_RTL ?= $(RTL)
 
 # the modes of the sign-off configuration
 HANDOFF_MODES := func shift
@@ -56,9 +57,9 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(HANDOFF_SCAN_CHAINS)
 # The netlist handed off is the one that the equivalence check proves. The
 # final stage only adds fill and tap cells, so the final netlist less those
 # must equal it line for line.
-$(HANDOFF_WORK)/equiv.md5: $(HANDOFF_NETLIST) $(RTL) tools/equiv.sh scripts/remove_ports.py
+$(HANDOFF_WORK)/equiv.md5: $(HANDOFF_NETLIST) $(HANDOFF_RTL) tools/equiv.sh scripts/remove_ports.py
 	@mkdir -p $(HANDOFF_WORK)
-	$(EQUIV) $(HANDOFF_NETLIST) $(HANDOFF_HINTS) $(HANDOFF_WORK)/equiv $(TOP) $(LANES) $(CHECK_THREADS) $(RTL)
+	$(EQUIV) $(HANDOFF_NETLIST) $(HANDOFF_HINTS) $(HANDOFF_WORK)/equiv $(TOP) $(LANES) $(CHECK_THREADS) $(HANDOFF_RTL)
 	md5sum $(HANDOFF_NETLIST) > $@
 
 $(HANDOFF)/$(TOP).v: $(HANDOFF_WORK)/equiv.md5 $(HANDOFF_FINAL_NETLIST)

@@ -23,6 +23,19 @@ $(ECO_RTL) &: $(call stamp,$(RTL) $(ECO_PATCH))
 $(ECO_BUILD)/design.json: design.json scripts/eco_design.py $(ECO_RTL)
 	python3 scripts/eco_design.py design.json $(ECO_RTL_DIR) $@
 
+# Gate simulation models of the ICG sizes that the ECO may place, made from
+# the model of the size that the RTL instantiates, since the cell models from
+# Liberty leave the clock gates out.
+ECO_CELL_MODELS := $(ECO_BUILD)/cells/icg_sizes.v
+ECO_SIM_MODELS = $(SIM_MODELS) $(ECO_CELL_MODELS)
+
+$(ECO_CELL_MODELS): tb/cells/ICGx2_ASAP7_75t_L.v
+	@mkdir -p $(dir $@)
+	for size in ICGx1 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC; do \
+	  sed 's/^module ICGx2_ASAP7_75t_L /module '$${size}'_ASAP7_75t_L /' $<; \
+	done > $@
+	test $$(grep -c '^module ICG' $@) -eq 9
+
 # bench runs of the design description, each with the clk period last
 ECO_BENCH := $(ECO_BUILD)/bench
 ECO_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv
@@ -58,16 +71,16 @@ eco_bench: $(ECO_RTL) $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) design.json
 
 # A gate netlist is run on the workload, which reaches every SRAM, and on the
 # two runs with clk resets in mid-traffic; the other runs are left to the RTL.
-ECO_BENCH_NETLIST ?= $(ECO_BUILD)/final/norfork_rpt.v
+ECO_BENCH_NETLIST ?= build/checks_eco/netlists/final.v
 ECO_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus
 
 $(ECO_BENCH)/cells.v: $(SETTINGS)
 	@mkdir -p $(dir $@)
 	$(CELL_MODELS) $@ > $(ECO_BENCH)/cells.log 2>&1 || (tail -20 $(ECO_BENCH)/cells.log; exit 1)
 
-eco_bench_gates: $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES)
+eco_bench_gates: $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(ECO_SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES)
 	@mkdir -p $(ECO_BENCH)/gates
-	printf '%s\n' $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BENCH)/gates.f
+	printf '%s\n' $(ECO_BENCH_NETLIST) $(ECO_BENCH)/cells.v $(ECO_SIM_MODELS) $(ECO_CHECKS) $(BENCH_FILES) > $(ECO_BENCH)/gates.f
 	$(call eco_runs,$(ECO_BENCH)/gates.f,$(ECO_BENCH)/gates,$(ECO_GATE_RUNS),sim_gates,eco_bench_gates)
 
 # Each check of the SRAM clock checker must fail on a copy of the patched RTL

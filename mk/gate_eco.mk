@@ -65,10 +65,11 @@ $(ECO_SCAN_NETLIST): $(ECO_FINAL).odb scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_CHECKS) scripts/write_netlist.tcl > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
-# The layout netlist keeps the names of the 1.0 synthesis, so the proof takes
-# its guidance from that synthesis against the patched RTL.
-eco_equiv: $(ECO_CHECK_NETLIST) $(ECO_RTL) tools/equiv.sh scripts/remove_ports.py
-	$(EQUIV) $(ECO_CHECK_NETLIST) $(BUILD)/synth/stages $(ECO_OWN)/equiv $(TOP) $(LANES) $(CHECK_THREADS) $(ECO_RTL)
+# The proof takes its guidance from the synthesis of the patched RTL. With
+# that of the 1.0 RTL it found no partner for 472 registers and gave no
+# answer after 938 s (run 018).
+eco_equiv: $(ECO_CHECK_NETLIST) $(ECO_RTL) $(ECO_NETLIST) tools/equiv.sh scripts/remove_ports.py
+	$(EQUIV) $(ECO_CHECK_NETLIST) $(ECO_BUILD)/synth/stages $(ECO_OWN)/equiv $(TOP) $(LANES) $(CHECK_THREADS) $(ECO_RTL)
 
 eco_bus_flops: $(ECO_NETLIST) $(ECO_CHECK_NETLIST)
 	python3 scripts/check_bus_flops.py $(ECO_NETLIST) --top $(TOP) $(CHECK_LIBS)
@@ -79,18 +80,18 @@ eco_slvt: $(ECO_FINAL).def
 
 # The ECO keeps the 1.0 chains, so the stitching log and chain file of 1.0
 # give the lengths and cells.
-eco_scan: $(ECO_SCAN_NETLIST)
+eco_scan: $(ECO_SCAN_NETLIST) $(ECO_CELL_MODELS)
 	$(MAKE) scan_shift scan_capture SCAN_SHIFT=$(ECO_OWN)/scan_shift SCAN_CAPTURE=$(ECO_OWN)/scan_capture \
-	  SCAN_SHIFT_NETLIST=$(ECO_SCAN_NETLIST)
+	  SCAN_SHIFT_NETLIST=$(ECO_SCAN_NETLIST) SIM_MODELS="$(ECO_SIM_MODELS)"
 
 eco_clock_tree: $(ECO_FINAL).odb $(ECO_FINAL).spef
 	$(MAKE) clock_tree CHECKS=$(ECO_OWN) CLOCK_TREE_DB=$(ECO_FINAL).odb CLOCK_TREE_SPEF=$(ECO_FINAL).spef
 
 ECO_RESET_X := $(ECO_OWN)/reset_x
-eco_reset_x: $(ECO_RTL) $(ECO_CHECK_NETLIST) $(RESET_X)/cells.v $(RESET_X_BENCH) $(SIM_MODELS)
+eco_reset_x: $(ECO_RTL) $(ECO_CHECK_NETLIST) $(RESET_X)/cells.v $(RESET_X_BENCH) $(ECO_SIM_MODELS)
 	@mkdir -p $(ECO_RESET_X)
 	printf '%s\n' $(ECO_RTL) $(SIM_MODELS) $(RESET_X_BENCH) > $(ECO_RESET_X)/rtl.f
-	printf '%s\n' $(ECO_CHECK_NETLIST) $(RESET_X)/cells.v $(SIM_MODELS) $(RESET_X_BENCH) > $(ECO_RESET_X)/gates.f
+	printf '%s\n' $(ECO_CHECK_NETLIST) $(RESET_X)/cells.v $(ECO_SIM_MODELS) $(RESET_X_BENCH) > $(ECO_RESET_X)/gates.f
 	$(call sim_rtl,$(ECO_RESET_X)/rtl.f,norfork_reset_tb) > $(ECO_RESET_X)/rtl.log 2>&1 || (tail -20 $(ECO_RESET_X)/rtl.log; exit 1)
 	@grep "^reset_x" $(ECO_RESET_X)/rtl.log
 	$(call sim_gates,$(ECO_RESET_X)/gates.f,norfork_reset_tb) > $(ECO_RESET_X)/gates.log 2>&1 || (tail -20 $(ECO_RESET_X)/gates.log; exit 1)
@@ -124,7 +125,8 @@ eco_lef_pins: eco_views $(VIEWS_LEF) scripts/compare_lef_pins.py
 	  echo "eco_lef_pins: a moved pin shape was not caught"; exit 1; \
 	else echo "eco_lef_pins: a moved pin shape fails as it must"; fi
 
-eco_handoff: eco_views $(ECO_CHECK_NETLIST) $(ECO_FINAL).gds
+eco_handoff: eco_views $(ECO_CHECK_NETLIST) $(ECO_NETLIST) $(ECO_FINAL).gds
 	$(MAKE) handoff $(ECO_VIEW_VARS) HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_OWN)/handoff \
 	  HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_SPEF=$(ECO_FINAL).spef HANDOFF_GDS=$(ECO_FINAL).gds \
-	  HANDOFF_FINAL_NETLIST=$(ECO_FINAL).v HANDOFF_NETLIST=$(ECO_CHECK_NETLIST) HANDOFF_RTL="$(ECO_RTL)"
+	  HANDOFF_FINAL_NETLIST=$(ECO_FINAL).v HANDOFF_NETLIST=$(ECO_CHECK_NETLIST) HANDOFF_RTL="$(ECO_RTL)" \
+	  HANDOFF_HINTS=$(ECO_BUILD)/synth/stages

@@ -17,7 +17,7 @@ gds = "$flow/final/norfork_rpt.gds"
 
 # What the ECO leaves as it was in the 1.0 database
 [frozen]
-start = "build/flow/final/norfork_rpt.odb"
+start = "build/flow/final/norfork_rpt.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "release 1.1 adds the SRAM clock gates and their repairs to the routed 1.0 macro; its ports, pins, outline and upper grid stay"

@@ -116,7 +116,15 @@ proc legalise_and_free {before} {
 set extra_touched [dict create]
 
 proc route_touched {} {
-  global_route -end_incremental
+  with_output_to_variable text {global_route -end_incremental -verbose}
+  puts $text
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+    error "gate_eco: no congestion table from global_route"
+  }
+  puts "gate_eco: overflow $overflow after global route"
+  if {$overflow > 0} {
+    error "gate_eco: global route overflows"
+  }
   detailed_route -output_drc $::build/reports/gate_eco_drc.rpt \
     -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
     -top_routing_layer [lindex [split $::signal_layers -] end] -verbose 1

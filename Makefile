@@ -191,13 +191,22 @@ early: $(BUILD)/place.def
 # routing, power and the goals of the ECO configuration, so that a miss fails
 # unless signoff/pending lists it. The goals join the bench's latency and the
 # workload's power to the die area of the placement check, so they run with
-# all three.
+# all three. The function checks of 1.0 run beside the layout, and the own
+# checks of the ECO beside its sign-off checks, four threads or jobs a side.
 ECO_CONFIG := signoff/norfork_rpt-eco.toml
 
-ci: cases function registers layout early eco_layout eco_bench eco_gate_check_bad
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco_function
-	signoff run $(ECO_CONFIG) --only slack,routing,placement,macros,grid,bench,power,goals -j 4 --out $(SIGNOFF_OUT)/eco_layout
-	$(MAKE) eco_equiv eco_bus_flops eco_slvt eco_scan eco_reset_x
+ci: cases registers
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) layout early eco_layout eco_bench eco_gate_check_bad; layout=$$?; \
+	wait $$function; function=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(SIGNOFF_OUT)/function.log; \
+	test $$layout -eq 0 && test $$function -eq 0
+	@$(MAKE) eco_equiv eco_bus_flops eco_slvt eco_scan eco_reset_x CHECK_THREADS=4 > $(SIGNOFF_OUT)/eco_checks.log 2>&1 & checks=$$!; \
+	signoff run $(ECO_CONFIG) --only lock,design,bench,slack,routing,placement,macros,grid,power,goals -j 4 --out $(SIGNOFF_OUT)/eco_layout; layout=$$?; \
+	wait $$checks; checks=$$?; \
+	grep -E "^(equiv|bus bits|failing bits|check_slvt|scan_shift: PASS|scan_capture: PASS|reset_x)|FAIL|rror" $(SIGNOFF_OUT)/eco_checks.log; \
+	test $$layout -eq 0 && test $$checks -eq 0
 
 # The whole sign-off of release 1.0 and of the release 1.1 ECO, side by side
 # on a layout rebuilt from this checkout, then the own checks of both, and the

@@ -208,12 +208,19 @@ ci: cases registers
 	grep -E "^(equiv|bus bits|failing bits|check_slvt|scan_shift: PASS|scan_capture: PASS|reset_x)|FAIL|rror" $(SIGNOFF_OUT)/eco_checks.log; \
 	test $$layout -eq 0 && test $$checks -eq 0
 
+# Release 1.1 leaves the 1.0 RTL, constraints and flow as they are, so the
+# 1.0 layout must rebuild the routed netlist of run 017.
+.PHONY: release_1_0_check
+release_1_0_check: $(FINAL).v
+	md5sum -c runs/release_1_0.md5
+
 # The whole sign-off of release 1.0 and of the release 1.1 ECO, side by side
 # on a layout rebuilt from this checkout, then the own checks of both, and the
 # views and hand-off of 1.1. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: layout eco_layout eco_rtl
+	$(MAKE) release_1_0_check
 	@mkdir -p $(SIGNOFF_OUT)
 	@signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt.log 2>&1 & release_1_0=$$!; \
 	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt-eco.log 2>&1 & release_1_1=$$!; \

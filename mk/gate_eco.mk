@@ -48,7 +48,7 @@ $(ECO_BUILD)/images/final.png: $(call stamp,$(ECO_FINAL).def flow/image.tcl)
 eco_check_route: $(ECO_FINAL).odb
 	FLOW_BUILD=$(ECO_BUILD) CHECK_DB=$(ECO_FINAL).odb $(LAYOUT) scripts/check_floorplan.tcl
 
-eco_layout: eco_synth eco_gds eco_image eco_check_route
+eco_layout: eco_rtl eco_synth eco_gds eco_image eco_check_route
 
 # own checks on the ECO database, beside those of 1.0 in build/checks
 ECO_OWN := build/checks_eco

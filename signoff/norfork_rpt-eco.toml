@@ -15,7 +15,10 @@ synth = "$flow/synth/norfork_rpt.v"
 def = "$flow/final/norfork_rpt.def"
 gds = "$flow/final/norfork_rpt.gds"
 
-# What the ECO leaves as it was in the 1.0 database
+# What the ECO leaves as it was in the 1.0 database. The sign-off command
+# reads the DEF of that database. Netlist, logic, placement and clock tree
+# do not hold: the 18 SRAM leaf buffers give way to ICGs, port leaves are
+# resized and hold buffers are added.
 [frozen]
 start = "build/flow/final/norfork_rpt.def"
 keep = ["ports", "pins", "pin_order", "outline"]

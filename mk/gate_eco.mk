@@ -117,8 +117,11 @@ eco_seam_check: eco_views
 
 # the pins of the 1.1 abstract against those of the 1.0 abstract, and once
 # against a copy with the first pin shape moved, which must fail
-eco_lef_pins: eco_views $(VIEWS_LEF) scripts/compare_lef_pins.py
-	python3 scripts/compare_lef_pins.py $(VIEWS_LEF) $(ECO_VIEWS)/$(TOP).lef
+ECO_LEF_1_0 := build/views/$(TOP).lef
+
+eco_lef_pins: eco_views scripts/compare_lef_pins.py
+	$(MAKE) $(ECO_LEF_1_0)
+	python3 scripts/compare_lef_pins.py $(ECO_LEF_1_0) $(ECO_VIEWS)/$(TOP).lef
 	@mkdir -p $(ECO_OWN)
 	sed '0,/RECT  *[0-9.-]* /s//RECT 0.001 /' $(ECO_VIEWS)/$(TOP).lef > $(ECO_OWN)/moved_pin.lef
 	@if python3 scripts/compare_lef_pins.py $(VIEWS_LEF) $(ECO_OWN)/moved_pin.lef; then \

@@ -18,8 +18,16 @@ then the routed standard-cell area, without taps, fill and macros.
 
 The pictures ``norfork_rpt_placed.png`` and ``norfork_rpt_routed.png`` are
 drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
-placed layout of run 012 and the routed layout of run 017, and scaled to 540
-pixels wide.
+placed layout of run 012 and the routed layout of run 017, and
+``norfork_rpt_routed_1_1.png`` by ``make eco_image`` from the release 1.1
+layout of run 019, each scaled to 540 pixels wide.
+
+From run 018 on, the rows are the release 1.1 ECO on the routed database of
+run 017, read the same way. Area then includes the gates and the hold
+buffers of the ECO.
+
+``release_1_0.md5`` holds the checksum of the routed netlist of release 1.0,
+which ``make release_1_0_check`` compares with a rebuild.
 The sign-off command's figures of its whole runs are kept in
 ``runs/signoff.csv`` (written by ``signoff run --record``).
 
@@ -179,3 +187,21 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 15,987
+   * - 018 SRAM clock gates
+     - 2
+     - GDS (ECO on 017)
+     - +33.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 16,013
+   * - 019 release 1.1 sign-off
+     - 2
+     - GDS (ECO on 017, rebuilt)
+     - +33.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 16,013

@@ -168,8 +168,10 @@ are named as in the testbench description (``tb/README.rst``).
      - ``tb/norfork_sram_clock_checks.sv`` in every run of ``make
        eco_bench`` (patched RTL) and ``make eco_bench_gates`` (ECO netlist);
        seen to fail on a gate held open by ``make eco_gate_check_bad``; the
-       sign-off power on the workload (status open: measured in the ECO
-       runs)
+       sign-off power on the workload. Closed in run 019: the checker passed
+       every run on the patched RTL and three on the ECO netlist, failed on
+       each of six bad inputs, and the power check read 61.6 mW against
+       116.2 mW for release 1.0.
    * - G2
      - A reset force inside the gate wrapper gives all 18 macros clock edges
        in reset with ``ce_in`` low, against "exactly in the cycles in which
@@ -180,7 +182,9 @@ are named as in the testbench description (``tb/README.rst``).
      - the four-state reset check on the routed ECO netlist (``make
        reset_x`` on it); the G1 checker across each reset, which also
        requires ``ce_in`` low from the third cycle of the internal reset and
-       in the first cycle after it (status open: measured in the ECO runs)
+       in the first cycle after it. Closed in run 019: ``make eco_reset_x``
+       passed on the patched RTL and the ECO netlist, and the checker passed
+       across every reset of the ``clk_reset`` and ``ring_reset`` runs.
 
 The four-lane build's workload run (``make latency4`` on commit 3636e93) gave
 a profile latency of 14,611 cycles against the specification's 23,000. The seam check of run 017 met ``clk`` hold at FF by

@@ -130,22 +130,28 @@ Liberty models counts from the clock pin and so contains the block's clock
 latency. The models also give the latency itself, as the least and greatest
 clock tree path of each clock pin, so that the SoC can balance the macro's
 clock pins against its own registers. The figures below are the rising edge
-from an ideal edge at the pin, read from the views of run 017 with the
-derates that the views contain.
+from an ideal edge at the pin, read from the views of release 1.1 (run 019)
+with the derates that the views contain. The least ``clk`` latency is that of
+an SRAM clock pin, which release 1.1 clocks 6 to 7 ps later than release 1.0
+(run 017). The greatest is unchanged, as is ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` (ps)
+     - ``clk``, 1.1 (ps)
+     - ``clk``, 1.0 (ps)
      - ``ring_clk`` (ps)
    * - SS
+     - 219.7 to 266.9
      - 213.4 to 264.8
      - 164.0 to 175.9
    * - TT
+     - 168.6 to 202.1
      - 162.3 to 202.1
      - 129.5 to 138.8
    * - FF
+     - 139.9 to 172.4
      - 133.1 to 172.4
      - 109.1 to 117.9
 
@@ -157,9 +163,9 @@ instance to the north flop row of the next without logic. The SoC's tree must
 bring each clock to the clock pins of two abutted instances within 8 ps of
 each other, at every corner. This is the skew that the seam check assumes.
 It adds the skew to the clock uncertainty for setup and for hold, so it
-counts whichever instance is clocked later. On the views of run 017 the
-tightest seam path is hold of ``clk`` at FF, with +64.8 ps of slack at this
-skew. That margin belongs to the check's result and does not widen the 8 ps
+counts whichever instance is clocked later. On the views of release 1.1
+(run 019) the tightest seam path is hold of ``clk`` at FF, with +66.8 ps of
+slack at this skew (+64.8 ps on those of run 017). That margin belongs to the check's result and does not widen the 8 ps
 that the SoC must meet.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and may be driven per instance.
@@ -245,16 +251,21 @@ budget counts from those straps, so the SoC's own drop adds to it. M8 and M9
 carry no signals of the block.
 
 With ideal supplies on the 36 M9 pin shapes of each rail, the block's static
-drop at SS was 1.23% on VDD and 1.40% on VSS in run 017, at 116.2 mW. The
-SoC's grid and bumps may therefore drop at most 1.6% of the supply up to the
-M9 straps on either rail, to keep the specification's 3% in all.
+drop at SS was 1.23% on VDD and 1.40% on VSS in run 017 (release 1.0), at
+116.2 mW. Release 1.1 draws 61.6 mW on the same workload and drops less
+(README). The SoC's grid and bumps may still drop at most 1.6% of the supply
+up to the M9 straps on either rail, to keep the specification's 3% in all
+with release 1.0 too.
 
 Hand-off
 --------
 
-``make handoff`` collects the views of the delivered layout in
-``build/handoff``, with the checksums of every file in ``norfork_rpt.md5``.
-All of them are built from the checkout and none is committed.
+``make eco_handoff`` collects the views of release 1.1, built from the ECO
+database, in ``build/handoff_1_1``, and ``make handoff`` those of release 1.0
+in ``build/handoff``, each with the checksums of every file in
+``norfork_rpt.md5``. All of them are built from the checkout and none is
+committed. The pins, outline and grid of the two releases are the same, so
+an SoC floorplan made with the 1.0 abstract holds for 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +290,9 @@ All of them are built from the checkout and none is committed.
    * - ``norfork_rpt_registers.json``, ``norfork_rpt_registers.h``
      - ring register map, as a JSON document and as C definitions
 
-The netlist is the one written from the ECO stage, which the equivalence
-check proves. The final stage adds only filler cells, which its netlist
+The netlist is the one written from the ECO stage (for release 1.1, the SRAM
+clock gate stage), which the equivalence check proves against the RTL of its
+release. The final stage adds only filler cells, which its netlist
 leaves out, and tap cells, which have no pins, so the final netlist less its
 tap cells must equal the delivered one line for line, and the hand-off stops
 otherwise.

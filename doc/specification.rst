@@ -679,10 +679,13 @@ Release 1.1 gates each SRAM clock with the macro's enable (see Clocks, resets
 and modes). The architecture, section Release 1.1, estimates that a bank is
 enabled in about one cycle in sixteen, so most of the clock-pin power goes,
 while the per-macro figures and the leakage stay. The target of release 1.1
-is at most 70 mW at SS on the same workload. The measured figure is given in
-the README.
-
-.. TODO(power)
+is at most 70 mW at SS on the same workload. Release 1.1 draws 61.6 mW there
+(run 019), 38.2 mW of it in the SRAMs. Of these, the macros' own Liberty
+power is 3.0 mW, 2.3 mW of it leakage, and the fixed figures are unchanged.
+The bench measures the access rate: over the workload run, the 18 macro clock
+pins rise 66,749 times in 5.43 million macro cycles, about once in 81. The
+SRAM figures rest on the abstract, typical-only macro models and are
+estimates.
 
 Floorplan
 ---------
@@ -746,6 +749,12 @@ are built first, and the free tree is built after them and balanced against
 the latency behind each gate. Each SRAM clock pin has a leaf buffer of its
 own, driven one level above the register leaf nearest to it, so that the
 SRAM is clocked slightly early and its inputs hold without long delay chains.
+In release 1.1 an ICG takes the place of each SRAM's leaf buffer. ICGx5 is
+the smallest gate that drives the SRAM clock pin within 60 ps of slew at SS,
+and it loads its feed about twice as much as the leaf buffer did, where the
+larger gates load it five times as much and delay the other branches of that
+feed. The SRAM pins therefore come 8 to 14 ps later than in release 1.0, and
+hold buffers at the SRAM inputs make up the difference.
 The bus and ring port rows and the profile registers are balanced to the
 mean arrival by sizing their leaf buffers. The insertion delay must stay
 within 380 ps and the skew within 60 ps on both clocks.

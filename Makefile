@@ -168,7 +168,7 @@ latency4:
 	@mkdir -p $(LANES4)
 	sed 's/parameter int LANES = 2/parameter int LANES = 4/' rtl/norfork_rpt.sv > $(LANES4)/norfork_rpt.sv
 	printf '%s\n' $(filter-out rtl/norfork_rpt.sv,$(RTL)) $(LANES4)/norfork_rpt.sv $(SIM_MODELS) $(BENCH_FILES) > $(LANES4)/files.f
-	$(call sim_rtl,$(LANES4)/files.f,norfork_tb) +test=workload +lanes=4 +period_ns=0.84175 > $(LANES4)/workload.log 2>&1 || (tail -20 $(LANES4)/workload.log; exit 1)
+	$(call sim_rtl,$(LANES4)/files.f,norfork_tb) +test=workload +lanes=4 +period_ns=$(BENCH_PERIOD_NS) > $(LANES4)/workload.log 2>&1 || (tail -20 $(LANES4)/workload.log; exit 1)
 	@grep -E "^FIGURE|^frame|BENCH" $(LANES4)/workload.log
 
 # sign-off command and continuous integration
@@ -186,53 +186,44 @@ function:
 early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-# The layout part of CI builds the 1.0 flow through detailed routing and the
-# release 1.1 ECO on top of it, and lets the sign-off command judge slack,
-# routing, power and the goals of the ECO configuration, so that a miss fails
-# unless signoff/pending lists it. The goals join the bench's latency and the
-# workload's power to the die area of the placement check, so they run with
-# all three. The function checks of 1.0 run beside the layout, and the own
-# checks of the ECO beside its sign-off checks, four threads or jobs a side.
-ECO_CONFIG := signoff/norfork_rpt-eco.toml
+# CI builds the flow through detailed routing and GDS, with the early check at
+# placement, and lets the sign-off command judge the layout, so that a miss
+# fails unless signoff/pending lists it. The goals join the bench's latency
+# and the workload's power to the die area of the placement check, so they
+# run with all three. The function checks and the benches with the project's
+# checkers run beside the layout, and the equivalence of the routed netlist
+# beside the layout checks, four threads or jobs a side.
+LAYOUT_CHECKS_ONLY := lock,design,bench,slack,routing,placement,macros,grid,power,goals
 
 ci: cases registers
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) function > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
-	$(MAKE) layout early eco_layout eco_bench eco_gate_check_bad; layout=$$?; \
+	@$(MAKE) function bench gate_check_bad > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) layout early; layout=$$?; \
 	wait $$function; function=$$?; \
-	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(SIGNOFF_OUT)/function.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^gate_check_bad" $(SIGNOFF_OUT)/function.log; \
 	test $$layout -eq 0 && test $$function -eq 0
-	@$(MAKE) eco_equiv eco_bus_flops eco_slvt eco_scan eco_reset_x CHECK_THREADS=4 > $(SIGNOFF_OUT)/eco_checks.log 2>&1 & checks=$$!; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench,slack,routing,placement,macros,grid,power,goals -j 4 --out $(SIGNOFF_OUT)/eco_layout; layout=$$?; \
+	@$(MAKE) equiv EQUIV_STAGE=eco CHECK_THREADS=4 > $(SIGNOFF_OUT)/equiv.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS_ONLY) -j 4 --out $(SIGNOFF_OUT)/layout; layout=$$?; \
 	wait $$checks; checks=$$?; \
-	grep -E "^(equiv|bus bits|failing bits|check_slvt|scan_shift: PASS|scan_capture: PASS|reset_x)|FAIL|rror" $(SIGNOFF_OUT)/eco_checks.log; \
+	grep -E "^equiv|FAIL|rror" $(SIGNOFF_OUT)/equiv.log; \
 	test $$layout -eq 0 && test $$checks -eq 0
 
-# Release 1.1 leaves the 1.0 RTL, constraints and flow as they are, so the
-# 1.0 layout must rebuild the routed netlist of run 017.
-.PHONY: release_1_0_check
-release_1_0_check: $(FINAL).v
-	md5sum -c runs/release_1_0.md5
-
-# The whole sign-off of release 1.0 and of the release 1.1 ECO, side by side
-# on a layout rebuilt from this checkout, then the own checks of both, and the
-# views and hand-off of 1.1. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off of release 2.0 on a layout rebuilt from this checkout,
+# then the own checks, the views, seam and pin checks and the hand-off.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: layout eco_layout eco_rtl
-	$(MAKE) release_1_0_check
+signoff: layout
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt.log 2>&1 & release_1_0=$$!; \
-	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt-eco.log 2>&1 & release_1_1=$$!; \
-	wait $$release_1_0; status_1_0=$$?; wait $$release_1_1; status_1_1=$$?; \
-	grep -E "^(FAIL|SIGNOFF)" $(SIGNOFF_OUT)/norfork_rpt.log $(SIGNOFF_OUT)/norfork_rpt-eco.log; \
-	test $$status_1_0 -eq 0 && test $$status_1_1 -eq 0
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/norfork_rpt.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|SIGNOFF)" $(SIGNOFF_OUT)/norfork_rpt.log; \
+	test $$status -eq 0
 	$(MAKE) equiv EQUIV_STAGE=eco
-	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree
+	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree check_route
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) eco_own_checks eco_bench eco_gate_check_bad
-	$(MAKE) eco_views_check eco_seam_check eco_lef_pins mutant_proofs
-	$(MAKE) eco_handoff
+	$(MAKE) bench bench_gates gate_check_bad
+	$(MAKE) views_check seam_check lef_pins mutant_proofs
+	$(MAKE) handoff
 
 # scan shift through every chain of the final netlist, with lengths from the
 # stitching log

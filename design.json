@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.84175,
-      "target_ns": 0.84175
+      "period_ns": 0.75757,
+      "target_ns": 0.75757
     },
     {
       "port": "ring_clk",

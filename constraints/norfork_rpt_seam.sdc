@@ -5,8 +5,9 @@ set_units -time ps -capacitance fF
 # uncertainty, so that it counts against setup and hold whichever instance
 # is clocked later.
 
-# clk
-create_clock -name clk -period 841.75 [get_ports clk]
+# clk at 1.32 GHz (release 2.0), as in the functional constraints
+set clk_period 757.57
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup [expr {25.25 + $seam_skew}] [get_clocks clk]
 set_clock_uncertainty -hold [expr {8 + $seam_skew}] [get_clocks clk]
 

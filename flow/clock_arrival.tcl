@@ -241,10 +241,10 @@ proc size_port_branches {clock scenes sizes} {
 
 # The SRAMs are clocked ahead of their registers (sram_clock_lead), and the
 # specification's skew counts their clock pins with the registers'. Each SRAM
-# leaf whose pin leads the latest register by more than the budget, at any of
-# the scenes, takes the largest size of the list that keeps it within it, or
-# else the size that leads least, of those that keep the edge at the pin
-# within the leaf slew limit. The budget counts midway between early and late
+# clock gate whose pin leads the latest register by more than the budget, at
+# any of the scenes, takes the largest size of the list that keeps it within
+# it, or else the size that leads least, of those that keep the edge at the
+# pin within the SRAM gate slew limit. The budget counts midway between early and late
 # arrival, as pin_arrival does.
 proc limit_sram_lead {clock scenes sizes budget} {
   set block [ord::get_db_block]
@@ -264,8 +264,8 @@ proc limit_sram_lead {clock scenes sizes budget} {
       continue
     }
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_sram_* [[$driver getInst] getName]]} {
-      error "limit_sram_lead: [$inst getName] has no SRAM leaf of its own"
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "limit_sram_lead: [$inst getName] has no clock gate of its own"
     }
     set leaf [$driver getInst]
     set original [[$leaf getMaster] getName]
@@ -279,7 +279,7 @@ proc limit_sram_lead {clock scenes sizes budget} {
       $leaf swapMaster [$db findMaster $size]
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       set trial [sram_lead $pin $clock $latest]
-      if {$slew > $::leaf_slew_limit} {
+      if {$slew > $::sram_gate_slew_limit} {
         continue
       }
       if {$trial <= $budget || ($best_lead > $budget && $trial < $best_lead)} {
@@ -292,7 +292,7 @@ proc limit_sram_lead {clock scenes sizes budget} {
       $original $best $lead [sram_lead $pin $clock $latest] $budget]
     incr changed
   }
-  puts "limit_sram_lead: $clock: $changed SRAM leaves resized"
+  puts "limit_sram_lead: $clock: $changed SRAM clock gates resized"
   return $changed
 }
 

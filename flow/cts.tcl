@@ -31,19 +31,27 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, early
-# against the registers, so they are taken off before the tree and hung on a
-# register leaf after it.
+# SRAM clock gates
+# Each SRAM's clock pin is driven by its own clock gate (the wrapper's
+# u_clock_gate.u_icg). The tree builder would put the gates on a tree of
+# their own, early against the registers, so their clock pins are taken off
+# before the tree and hung on a register leaf's feed after it, beside the
+# SRAM, in place of the leaf buffer that release 1.0 added there.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [$pin getNet]]
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [$inst getName] has no clock gate of its own"
+  }
+  set gate [$driver getInst]
+  set pin [$gate findITerm CLK]
+  lappend sram_clocks [list $inst $gate [$pin getNet]]
   $pin disconnect
 }
+set sram_gates [lmap entry $sram_clocks {lindex $entry 1}]
 
 # trunks
 # Each clock enters through a buffer at its west pin and runs to a root
@@ -98,13 +106,13 @@ set clk_root [build_trunk clk [expr {$column_left - round(3.0 * $dbu)}] [expr {(
 set ring_root [build_trunk ring_clk {*}[register_centroid [[$block findBTerm ring_clk] getNet]]]
 
 # clock gates
-# Both gates are moved beside the clk root, so that their gated trees start
+# The lane and solver gates are moved beside the clk root, so that their gated trees start
 # from the middle of the die as the free tree does. Their enables come from
 # registers with most of a cycle to spare.
 set gated_nets {}
 set gate_row 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     incr gate_row
     place_near $inst [expr {$column_left - round(8.0 * $dbu)}] \
       [expr {([$die yMin] + [$die yMax]) / 2 + round(2.16 * $dbu) * $gate_row}]
@@ -123,13 +131,13 @@ set tree_options [list -root_buf BUFx16f_ASAP7_75t_L \
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$tree_options
 clock_tree_synthesis -clk_nets [list [$clk_root getName] [$ring_root getName]] {*}$tree_options
 
-# SRAMs onto the register tree
-# Each SRAM gets a leaf buffer of its own, the twin of the register leaf
-# nearest its clock pin within its own tree (clk, or the solver's gated clock
-# for the LDLT store). The twin is driven from a level or more above that
-# leaf, so that the SRAM is clocked a little before its registers. Its inputs
-# need about 50 ps of hold, which the early clock pays for in place of hold
-# buffers, and its read and write paths have time to spare.
+# SRAM gates onto the register tree
+# Each SRAM gate is fed from the feed of the register leaf nearest its SRAM's
+# clock pin within its own tree (clk, or the solver's gated clock for the
+# LDLT store), a level or more above that leaf, so that the SRAM is clocked a
+# little before its registers. Its inputs need about 50 ps of hold, which the
+# early clock pays for in place of hold buffers, and its read and write paths
+# have time to spare.
 proc tree_source {net sources} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[lsearch -exact $sources $net] >= 0} {
@@ -160,7 +168,7 @@ foreach inst [$block getInsts] {
 set sources [concat [list $clk_root] $gated_nets]
 set clk_net [[$block findBTerm clk] getNet]
 foreach entry $sram_clocks {
-  lassign $entry inst original
+  lassign $entry inst gate original
   set source [expr {$original eq $clk_net ? $clk_root : $original}]
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
@@ -189,16 +197,11 @@ foreach entry $sram_clocks {
     }
     set feed [[[$driver getInst] findITerm A] getNet]
   }
-  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  place_near $buffer [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
-  puts [format "cts: %s clocked by %s, twin of %s %.1f um away" [$inst getName] [$buffer getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  $gate swapMaster [$db findMaster $sram_gate_size]
+  [$gate findITerm CLK] connect $feed
+  place_near $gate [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
+  puts [format "cts: %s clocked by %s (%s), fed beside %s %.1f um away" [$inst getName] [$gate getName] \
+    $sram_gate_size [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 
@@ -217,7 +220,7 @@ report_worst_slack -min -digits 1
 
 # port registers to the mean arrival
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
-limit_sram_lead clk {ss ff} $leaf_sizes $sram_skew_budget
+limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
 detailed_placement
 estimate_parasitics -placement
 read_sdc_at_each_mean $sdc_func {ss ff}

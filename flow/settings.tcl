@@ -48,6 +48,11 @@ set m8_straps_per_height 9
 set sizing_cell_area_um2 15466.9
 set placed_growth 1.12
 
+# Release 2.0 keeps the outline, so the stages it adds are paid from an area
+# budget: cells, taps and macros over the core at most this share, placed and
+# routed.
+set utilization_budget 0.65
+
 set bank_channel 10.0
 
 # bus pipeline registers of each flop row, by their RTL names
@@ -115,6 +120,13 @@ set sram_clock_lead 1
 # wider than the midway figures, so the budget keeps 4 ps from the
 # specification's 60.
 set sram_skew_budget 42.0
+# Each SRAM's clock gate is placed at this size, and limit_sram_lead chooses
+# from the list below. Sign-off holds clock pins to 60 ps of slew at the
+# typical corner; the gates are held to that at SS (release 1.1, run 018).
+set sram_gate_size ICGx5_ASAP7_75t_L
+set sram_gate_sizes {ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set sram_gate_slew_limit 60.0
 
 # Setup repair after the tree aims past zero by this much (ps), because
 # repair on estimated wires otherwise trades the slack for area.

@@ -20,7 +20,7 @@ SEAM_SKEW ?= 8
 .PHONY: views views_check seam_check
 
 # Each corner is written by a run of its own, one after another.
-.NOTPARALLEL: views views_check seam_check
+.NOTPARALLEL: views views_check seam_check lef_pins
 
 views: $(VIEWS_LEF) $(VIEWS_LIBS)
 
@@ -65,3 +65,17 @@ seam_check: $(VIEWS_CHECKED)/$(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEW
 	  grep -Eq "^seam_check: [a-z]+ (PASS|FAIL) on " $$log || failed=1; \
 	done; \
 	exit $$failed
+
+# The pins of the abstract against the pin record of release 1.0, and once
+# against a copy with the first pin shape moved, which must fail.
+LEF_PIN_RECORD := runs/release_1_0_pins.json
+
+.PHONY: lef_pins
+
+lef_pins: $(VIEWS_CHECKED)/$(TOP).lef $(LEF_PIN_RECORD) scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py $(LEF_PIN_RECORD) $(VIEWS_CHECKED)/$(TOP).lef
+	@mkdir -p $(VIEWS_CHECKED)/pins
+	sed '0,/RECT  *[0-9.-]* /s//RECT 0.001 /' $(VIEWS_CHECKED)/$(TOP).lef > $(VIEWS_CHECKED)/pins/moved_pin.lef
+	@if python3 scripts/compare_lef_pins.py $(LEF_PIN_RECORD) $(VIEWS_CHECKED)/pins/moved_pin.lef; then \
+	  echo "lef_pins: a moved pin shape was not caught"; exit 1; \
+	else echo "lef_pins: a moved pin shape fails as it must"; fi

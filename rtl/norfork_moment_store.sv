@@ -2,6 +2,7 @@ module norfork_moment_store #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst,
   input  logic [LANES-1:0]       lane_valid,
   input  logic [LANES-1:0][7:0]  lane_addr,
@@ -82,12 +83,13 @@ module norfork_moment_store #(
   assign port_wdata = write_pending ? {{16{write_data[47]}}, write_data} : sol_wdata;
 
   norfork_sram_256x64 u_sram (
-    .clk   (clk),
-    .en    (port_en),
-    .we    (port_we),
-    .addr  (port_addr),
-    .wdata (port_wdata),
-    .rdata (sol_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (port_en),
+    .we      (port_we),
+    .addr    (port_addr),
+    .wdata   (port_wdata),
+    .rdata   (sol_rdata)
   );
 
 endmodule

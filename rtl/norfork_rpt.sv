@@ -212,12 +212,13 @@ module norfork_rpt #(
     assign port_addr = fit_active ? rd_addr[b] : wr_addr[b];
 
     norfork_sram_256x64 u_sram (
-      .clk   (clk),
-      .en    (port_en),
-      .we    (port_we),
-      .addr  (port_addr),
-      .wdata (wr_data[b]),
-      .rdata (rd_data[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (port_en),
+      .we      (port_we),
+      .addr    (port_addr),
+      .wdata   (wr_data[b]),
+      .rdata   (rd_data[b])
     );
   end
 
@@ -275,6 +276,7 @@ module norfork_rpt #(
     .LANES (LANES)
   ) u_moment_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst_clk),
     .lane_valid (mw_valid),
     .lane_addr  (mw_addr),
@@ -308,6 +310,7 @@ module norfork_rpt #(
 
   norfork_solver u_solver (
     .clk            (solver_clk),
+    .scan_en        (scan_en),
     .rst            (rst_clk),
     .init_start     (init_start),
     .init_done      (init_done),

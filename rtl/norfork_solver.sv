@@ -1,5 +1,6 @@
 module norfork_solver (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   input  logic              init_start,
   output logic              init_done,
@@ -363,12 +364,13 @@ module norfork_solver (
   logic [31:0] load_data;
 
   norfork_sram_128x64 u_ldlt_store (
-    .clk   (clk),
-    .en    (mem_en & ~mem_moment),
-    .we    (mem_we),
-    .addr  (mem_addr[6:0]),
-    .wdata ({opb, opa}),
-    .rdata (store_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (mem_en & ~mem_moment),
+    .we      (mem_we),
+    .addr    (mem_addr[6:0]),
+    .wdata   ({opb, opa}),
+    .rdata   (store_rdata)
   );
 
   always_ff @(posedge clk) begin

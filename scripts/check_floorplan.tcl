@@ -74,13 +74,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$used / $core_area}]
-if {$routed || $stitched} {
-  skipped utilization [format "%.2f%% of %.1f um2 after placement, held to the target at placement only" \
-    [expr {100 * $utilization}] $core_area]
-} else {
-  verdict utilization [expr {abs($utilization - $target_utilization) <= 0.015}] \
-    [format "%.2f%% of %.1f um2 (target %.0f%% within 1.5 points)" [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
-}
+verdict utilization [expr {$utilization <= $utilization_budget}] \
+  [format "%.2f%% of %.1f um2 (budget %.0f%%)" [expr {100 * $utilization}] $core_area [expr {100 * $utilization_budget}]]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # macros

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Compare the pins of two LEF abstracts of one macro: names, direction, use
-and every port shape. Exits 1 on any difference."""
+and every port shape. Either side may be a pin record (JSON) written by
+--write-record from an abstract. Exits 1 on any difference."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -48,15 +50,57 @@ def lef_pins(path):
     return macro, pins
 
 
+def record_pins(path):
+    with open(path) as source:
+        record = json.load(source)
+    pins = {}
+    for name, entry in record["pins"].items():
+        shapes = sorted((layer, tuple(box)) for layer, box in entry["shapes"])
+        pins[name] = {"direction": entry["direction"], "use": entry["use"], "shapes": shapes}
+    if not pins:
+        raise ValueError(f"{path}: no pins")
+    return record["macro"], pins
+
+
+def read_pins(path):
+    if path.endswith(".json"):
+        return record_pins(path)
+    return lef_pins(path)
+
+
+def write_record(lef, output, source):
+    macro, pins = lef_pins(lef)
+    record = {
+        "generated_by": "scripts/compare_lef_pins.py --write-record",
+        "source": source,
+        "macro": macro,
+        "pins": {name: {"direction": entry["direction"], "use": entry["use"],
+                        "shapes": [[layer, list(box)] for layer, box in entry["shapes"]]}
+                 for name, entry in sorted(pins.items())},
+    }
+    with open(output, "w") as target:
+        json.dump(record, target, indent=1)
+        target.write("\n")
+    shapes = sum(len(entry["shapes"]) for entry in pins.values())
+    print(f"lef_pins: {len(pins)} pins and {shapes} port shapes of {macro} written to {output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reference")
-    parser.add_argument("candidate")
+    parser.add_argument("reference", help="LEF abstract or pin record")
+    parser.add_argument("candidate", nargs="?", help="LEF abstract or pin record")
+    parser.add_argument("--write-record", metavar="JSON", help="write the reference abstract's pins to JSON")
+    parser.add_argument("--source", default="", help="the build the abstract came from, kept in the record")
     args = parser.parse_args()
+    if args.write_record:
+        return write_record(args.reference, args.write_record, args.source)
+    if args.candidate is None:
+        parser.error("a candidate abstract is needed")
     try:
-        ref_macro, ref = lef_pins(args.reference)
-        new_macro, new = lef_pins(args.candidate)
-    except (OSError, ValueError) as error:
+        ref_macro, ref = read_pins(args.reference)
+        new_macro, new = read_pins(args.candidate)
+    except (OSError, ValueError, KeyError) as error:
         print(f"lef_pins: FAIL: {error}")
         return 1
     problems = []

@@ -10,6 +10,15 @@ synth = "$flow/synth/norfork_rpt.v"
 def = "$flow/final/norfork_rpt.def"
 gds = "$flow/final/norfork_rpt.gds"
 
+# release 2.0: clk at 1.32 GHz, with the power budget of release 1.1
+[[goal]]
+figure = "period_ns"
+max = 0.75758
+
+[[goal]]
+figure = "power_mw"
+max = 70
+
 [[mode]]
 name = "func"
 sdc = ["constraints/norfork_rpt_func.sdc"]
@@ -35,12 +44,12 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.v"]
 
-# The design's bench with the checkers of tb/norfork_assertions.sv bound into
-# the design. It stands apart because the design's own bench may not bind into
-# the design, and it does not count at a release.
+# The design's bench with the checkers of tb/norfork_assertions.sv and the SRAM
+# clock checker bound into the design. It stands apart because the design's
+# own bench may not bind into the design, and it does not count at a release.
 [[extra_bench]]
 top = "norfork_tb"
-files = ["tb/norfork_tb.sv", "tb/norfork_assertions.sv"]
+files = ["tb/norfork_tb.sv", "tb/norfork_assertions.sv", "tb/norfork_sram_clock_checks.sv"]
 plusargs = ["+test=workload", "+test=stride", "+test=sparse", "+test=backpressure", "+test=clk_reset", "+test=ring_reset", "+test=ring", "+test=bus", "+test=intake", "+test=ego"]
 
 # reset inputs pass a two-flop synchronizer in their own domain

@@ -95,7 +95,7 @@ Clocks, resets and modes
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
-     - 841.75 ps (1.188 GHz)
+     - 757.57 ps (1.32 GHz)
      - 10 ns
      - 25.25 ps (func), 300 ps (shift)
      - 8 ps
@@ -104,6 +104,33 @@ Clocks, resets and modes
      - 10 ns
      - 150 ps (func), 300 ps (shift)
      - 8 ps
+
+Release 2.0 runs ``clk`` at 1.32 GHz, four times a camera pixel clock of
+330 MHz, with the period rounded down to 10 fs. Releases 1.0 and 1.1 ran it
+at 841.75 ps (1.188 GHz). A macro closed at 757.57 ps also serves an SoC
+that clocks it at 1.188 GHz. The setup uncertainty stays at 25.25 ps, now
+3.3% of the period, because its jitter and skew allowances are absolute and
+do not scale with the period. The crossings from ``ring_clk`` and the reset
+input are bounded to one ``clk`` period, which the constraints derive from
+the same period variable. The port budgets stay in ns against the mean
+clock arrival: 300 ps outside the block on the pixel bus, 420 ps on the
+profile stream and 1.8 ns on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle budget of a ``clk`` path at SS
+     - ps
+   * - period
+     - 757.57
+   * - setup uncertainty
+     - 25.25
+   * - flop clock-to-output and setup, about
+     - 80
+   * - late derate of 5% on the rest
+     - about 33
+   * - left for logic and wires
+     - about 615, some 17 gates
 
 The two clocks are asynchronous. In ``shift`` mode ``scan_en`` is 1 and both
 clocks run at 100 MHz. There are 16 scan chains: chain 0 holds the ``ring_clk``
@@ -140,7 +167,11 @@ cycles of a reset, a unit that has not yet registered the reset may still
 access its memory, as in release 1.0.
 
 Release 1.1 changes nothing seen at the ports: the ports, the registers, the
-cycle counts and the outputs are those of release 1.0.
+cycle counts and the outputs are those of release 1.0. In release 2.0 the
+SRAM clock gates are part of the RTL. Its ports, registers, bus timing and
+profiles are those of release 1.1, and only the fill, drain and solve counts
+of the fit lanes, the solver and the intake's sample pipeline change (see
+Latency).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

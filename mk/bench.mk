@@ -1,0 +1,159 @@
+# bench runs with the bound checkers, on the RTL and on a gate netlist
+BENCH := build/bench
+BENCH_BAD := build/bench_bad
+BENCH_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv
+BENCH_PERIOD_NS := 0.75757
+
+# One extended regex a checker, each in single quotes, for the summary line
+# that the checker prints at the end of every run.
+BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros'
+
+BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  sys.exit("bench: a plusargs entry with a space") if any(" " in run for run in runs) else print(" ".join(runs))')
+
+.PHONY: bench bench_gates gate_check_bad
+
+# A run passes when this prints nothing for its log and exit status. The
+# checkers' end-of-run errors come from final blocks, which a simulator may
+# not count in its exit status, so the log is judged on its own as well.
+bench_verdict = verdict() { \
+  [ "$$2" -eq 0 ] || echo "exit status $$2"; \
+  grep -q "^BENCH PASS" "$$1" || echo "no BENCH PASS"; \
+  ! grep -q "BENCH FAIL" "$$1" || echo "BENCH FAIL"; \
+  errors=$$(grep -Ec "^(ERROR|FATAL)" "$$1"); \
+  [ "$$errors" -eq 0 ] || echo "ERROR or FATAL lines: $$errors"; \
+  for summary in $(BENCH_SUMMARIES); do \
+    grep -Eq "$$summary" "$$1" || echo "no summary $$summary"; \
+  done; \
+};
+
+# file list, log folder, runs, simulation and target
+define bench_runs
+	@mkdir -p $(2)
+	@$(bench_verdict) \
+	test -n "$(strip $(3))" || { echo "$(5): no runs"; exit 1; }; \
+	failed=0; \
+	for run in $(3); do \
+	  name=$${run#+test=}; log=$(2)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(call $(4),$(1),norfork_tb) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  reasons=$$(verdict $$log $$status | paste -sd ',' | sed 's/,/, /g'); \
+	  if [ -z "$$reasons" ]; then \
+	    summaries=$$(for summary in $(BENCH_SUMMARIES); do grep -m1 -E "$$summary" $$log; done | paste -sd ';'); \
+	    printf '$(5): %-12s PASS %6.1f s  %s\n' $$name $$seconds "$$summaries"; \
+	  else \
+	    printf '$(5): %-12s FAIL %6.1f s  %s\n' $$name $$seconds "$$reasons"; \
+	    grep -E "^(ERROR|FATAL)|BENCH" $$log | head -10; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+bench: $(RTL) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) design.json
+	@mkdir -p $(BENCH)
+	@printf '%s\n' $(RTL) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) > $(BENCH)/rtl.f
+	$(call bench_runs,$(BENCH)/rtl.f,$(BENCH)/rtl,$(BENCH_RUNS),sim_rtl,bench)
+
+# gate models
+$(BENCH)/cells.v: $(SETTINGS)
+	@mkdir -p $(dir $@)
+	$(CELL_MODELS) $@ > $(BENCH)/cells.log 2>&1 || (tail -20 $(BENCH)/cells.log; exit 1)
+
+# The cell models from Liberty leave the clock gates out, so every other size
+# of the gate that the RTL instantiates is modelled from that one
+# (GATE_MODELS, named in the Makefile).
+
+$(GATE_MODELS): tb/cells/ICGx2_ASAP7_75t_L.v
+	@mkdir -p $(dir $@)
+	for size in ICGx1 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC; do \
+	  sed 's/^module ICGx2_ASAP7_75t_L /module '$${size}'_ASAP7_75t_L /' $<; \
+	done > $@
+	test $$(grep -c '^module ICG' $@) -eq 9
+
+# routed netlist, from the final database in its own folder
+BENCH_NETLIST ?= $(CHECKS)/netlists/final.v
+
+$(CHECKS)/netlists/final.v: $(FINAL).odb scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_CHECKS) scripts/write_netlist.tcl > $(CHECKS)/netlists/final.log 2>&1 || (tail -20 $(CHECKS)/netlists/final.log; exit 1)
+
+# The workload reaches every SRAM, and clk_reset and bus hold clk resets in
+# mid-traffic. The other runs are left to the RTL.
+BENCH_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus
+
+bench_gates: $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES)
+	@mkdir -p $(BENCH)
+	@printf '%s\n' $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) > $(BENCH)/gates.f
+	$(call bench_runs,$(BENCH)/gates.f,$(BENCH)/gates,$(BENCH_GATE_RUNS),sim_gates,bench_gates)
+
+# Bad inputs of the SRAM clock checker. Each is a copy of rtl/ or of the
+# checker that differs in one line, or one line a file, and each must fail the
+# workload run with the checker's own message.
+
+# name, file, line, text and its replacement
+define bad_edit
+	@python3 scripts/rtl_copy.py rtl/$(2) $(BENCH_BAD)/$(1)/$(2) --edit $(3) "$(4)" "$(5)"
+endef
+
+define bad_copy
+	@rm -rf $(BENCH_BAD)/$(1) && mkdir -p $(BENCH_BAD)/$(1)
+	@cp $(RTL) $(BENCH_BAD)/$(1)/
+	$(call bad_edit,$(1),$(2),$(3),$(4),$(5))
+	@printf '%s\n' $(patsubst rtl/%,$(BENCH_BAD)/$(1)/%,$(RTL)) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) > $(BENCH_BAD)/$(1).f
+endef
+
+# name and the edits of the checker
+define bad_checker
+	@mkdir -p $(BENCH_BAD)
+	@python3 scripts/rtl_copy.py tb/norfork_sram_clock_checks.sv $(BENCH_BAD)/$(1)_checks.sv $(2)
+	@printf '%s\n' $(RTL) $(SIM_MODELS) \
+	  $(patsubst tb/norfork_sram_clock_checks.sv,$(BENCH_BAD)/$(1)_checks.sv,$(BENCH_CHECKS)) $(BENCH_FILES) > $(BENCH_BAD)/$(1).f
+endef
+
+# name and the message asked for. The log alone must fail the pass rule of
+# bench, with the exit status taken as 0.
+define bad_run
+	@$(bench_verdict) \
+	log=$(BENCH_BAD)/$(1).log; \
+	start=$$(date +%s.%N); \
+	$(call sim_rtl,$(BENCH_BAD)/$(1).f,norfork_tb) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	reasons=$$(verdict $$log 0 | paste -sd ',' | sed 's/,/, /g'); \
+	first=$$(grep -m1 -E "^ERROR: .*sram_clock: .*$(2)" $$log); \
+	if [ -n "$$reasons" ] && [ -n "$$first" ]; then \
+	  printf 'gate_check_bad: %-20s fails as it must %5.1f s  exit %s  %s\n' $(1) $$seconds $$status "$${first#*sram_clock: }"; \
+	  echo "  bench pass rule, exit status taken as 0: $$reasons"; \
+	else \
+	  echo "gate_check_bad: $(1) was not caught (exit $$status, pass rule: $${reasons:-pass})"; \
+	  grep -E "^(ERROR|FATAL)|BENCH|^sram_clock" $$log | head -10; \
+	  exit 1; \
+	fi
+endef
+
+# The first checker copy loses its bind to fakeram7_128x64, the LDLT store's
+# macro, and the second never starts judging. Both runs end with the checker's
+# final-block errors alone.
+BAD_MACRO_COUNT := --edit 169 "bind" "/* bind" --edit 176 ");" ");*/"
+BAD_NO_CYCLE := --edit 103 "1'b1" "1'b0"
+comma := ,
+
+gate_check_bad: $(RTL) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) scripts/rtl_copy.py
+	$(call bad_copy,held_open,norfork_sram_128x64.sv,17,(en),(1'b1))
+	$(call bad_copy,held_closed,norfork_sram_128x64.sv,17,(en),(1'b0))
+	$(call bad_copy,enabled_in_reset,norfork_moment_store.sv,80,sol_en;,sol_en || rst;)
+	$(call bad_copy,enabled_after_reset,norfork_moment_store.sv,80,sol_en;,sol_en || (rst_q & ~rst);)
+	$(call bad_copy,unknown_enable,norfork_moment_store.sv,80,sol_en;,sol_en || 1'bx;)
+	$(call bad_copy,release_1_0,norfork_sram_128x64.sv,27,(macro_clk),(clk))
+	$(call bad_edit,release_1_0,norfork_sram_256x64.sv,27,(macro_clk),(clk))
+	$(call bad_checker,macro_count,$(BAD_MACRO_COUNT))
+	$(call bad_checker,no_cycle,$(BAD_NO_CYCLE))
+	$(call bad_run,held_open,u_ldlt_store\.u_macro[^:]*: macro clock rose in a cycle with ce_in low)
+	$(call bad_run,held_closed,u_ldlt_store\.u_macro[^:]*: 0 macro clock rises in a cycle with ce_in high)
+	$(call bad_run,enabled_in_reset,u_moment_store\.u_sram\.u_macro[^:]*: ce_in high in cycle 2 of the internal reset)
+	$(call bad_run,enabled_after_reset,u_moment_store\.u_sram\.u_macro[^:]*: ce_in high in the first cycle after the internal reset)
+	$(call bad_run,unknown_enable,u_moment_store\.u_sram\.u_macro[^:]*: ce_in unknown)
+	$(call bad_run,release_1_0,macro clock rose in a cycle with ce_in low)
+	$(call bad_run,macro_count,bound to 17 macros$(comma) not 18)
+	$(call bad_run,no_cycle,no cycle was checked)

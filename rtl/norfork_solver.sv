@@ -292,28 +292,42 @@ module norfork_solver (
 
   assign emit_wdata = opa;
 
-  // result tags for the four cycles to write-back
-  logic [3:0]       tag_valid;
-  logic [3:0][4:0]  tag_dst;
-  logic [3:0][1:0]  tag_unit;
-  logic [3:0]       tag_half;
-  logic [3:0]       tag_init;
+  // Result tags, one stage a cycle from issue to the write port. The
+  // multiplier, the adder and both loads share this one latency, so two of
+  // them never reach the port in the same cycle.
+  localparam int WRITE_STAGE = 3;
+
+  localparam logic [1:0] U_MUL   = 2'd0;
+  localparam logic [1:0] U_ADD   = 2'd1;
+  localparam logic [1:0] U_LOAD  = 2'd2;
+  localparam logic [1:0] U_MLOAD = 2'd3;
+
+  logic [WRITE_STAGE:0]       tag_valid;
+  logic [WRITE_STAGE:0][4:0]  tag_dst;
+  logic [WRITE_STAGE:0][1:0]  tag_unit;
+  logic [WRITE_STAGE:0]       tag_half;
+  logic [WRITE_STAGE:0]       tag_init;
+  logic [1:0]                 issue_unit;
+
+  always_comb begin
+    case (op_kind)
+      K_MUL:   issue_unit = U_MUL;
+      K_LOAD:  issue_unit = U_LOAD;
+      K_MLOAD: issue_unit = U_MLOAD;
+      default: issue_unit = U_ADD;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid <= 4'd0;
+      tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[2:0], issue & need_d & (op_kind != K_RECIP)};
+      tag_valid <= {tag_valid[WRITE_STAGE-1:0], issue & need_d & (op_kind != K_RECIP)};
     end
-    tag_dst  <= {tag_dst[2:0], op_dst};
-    tag_half <= {tag_half[2:0], op_half};
-    tag_init <= {tag_init[2:0], op_aux & (op_kind == K_MLOAD)};
-    case (op_kind)
-      K_MUL:   tag_unit <= {tag_unit[2:0], 2'd0};
-      K_LOAD:  tag_unit <= {tag_unit[2:0], 2'd2};
-      K_MLOAD: tag_unit <= {tag_unit[2:0], 2'd3};
-      default: tag_unit <= {tag_unit[2:0], 2'd1};
-    endcase
+    tag_dst  <= {tag_dst[WRITE_STAGE-1:0], op_dst};
+    tag_half <= {tag_half[WRITE_STAGE-1:0], op_half};
+    tag_init <= {tag_init[WRITE_STAGE-1:0], op_aux & (op_kind == K_MLOAD)};
+    tag_unit <= {tag_unit[WRITE_STAGE-1:0], issue_unit};
   end
 
   // floating-point units
@@ -374,11 +388,11 @@ module norfork_solver (
   );
 
   always_ff @(posedge clk) begin
-    case ({tag_unit[2], tag_half[2]})
+    case ({tag_unit[WRITE_STAGE-1], tag_half[WRITE_STAGE-1]})
       3'b100:  load_data <= store_rdata[31:0];
       3'b101:  load_data <= store_rdata[63:32];
-      3'b110:  load_data <= tag_init[2] ? init_mean : ms_rdata[31:0];
-      3'b111:  load_data <= tag_init[2] ? init_var : ms_rdata[63:32];
+      3'b110:  load_data <= tag_init[WRITE_STAGE-1] ? init_mean : ms_rdata[31:0];
+      3'b111:  load_data <= tag_init[WRITE_STAGE-1] ? init_var : ms_rdata[63:32];
       default: load_data <= store_rdata[31:0];
     endcase
   end
@@ -417,24 +431,35 @@ module norfork_solver (
   assign ms_addr  = asm_port ? asm_rd_addr : mem_addr;
   assign ms_wdata = {opb, opa};
 
-  // write-back, the reciprocal taking free cycles
-  logic [31:0] wb_data;
+  // write port, the reciprocal taking the cycles that the tags leave free
+  logic        mul_write;
+  logic        add_write;
+  logic        load_write;
   logic        wr_en;
   logic [4:0]  wr_dst;
   logic [31:0] wr_data;
 
-  always_comb begin
-    case (tag_unit[3])
-      2'd0:    wb_data = mul_y;
-      2'd1:    wb_data = add_y;
-      default: wb_data = load_data;
-    endcase
-  end
+  assign mul_write   = tag_valid[WRITE_STAGE] & (tag_unit[WRITE_STAGE] == U_MUL);
+  assign add_write   = tag_valid[WRITE_STAGE] & (tag_unit[WRITE_STAGE] == U_ADD);
+  assign load_write  = tag_valid[WRITE_STAGE] & tag_unit[WRITE_STAGE][1];
+  assign recip_write = recip_done & ~tag_valid[WRITE_STAGE];
+  assign wr_en       = mul_write | add_write | load_write | recip_write;
 
-  assign recip_write = recip_done & ~tag_valid[3];
-  assign wr_en       = tag_valid[3] | recip_write;
-  assign wr_dst      = tag_valid[3] ? tag_dst[3] : recip_dst;
-  assign wr_data     = tag_valid[3] ? wb_data : recip_y;
+  always_comb begin
+    if (mul_write) begin
+      wr_dst  = tag_dst[WRITE_STAGE];
+      wr_data = mul_y;
+    end else if (add_write) begin
+      wr_dst  = tag_dst[WRITE_STAGE];
+      wr_data = add_y;
+    end else if (load_write) begin
+      wr_dst  = tag_dst[WRITE_STAGE];
+      wr_data = load_data;
+    end else begin
+      wr_dst  = recip_dst;
+      wr_data = recip_y;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 32; r++) begin

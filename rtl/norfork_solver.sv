@@ -81,7 +81,6 @@ module norfork_solver (
   logic [2:0] load_phase;
   logic [2:0] pos_phase;
   logic [4:0] pos_row;
-  logic [5:0] pos_step;
   logic [2:0] dec_phase;
   logic [4:0] dec_row;
   logic [5:0] dec_step;
@@ -108,6 +107,11 @@ module norfork_solver (
   logic [4:0] next_index;
   logic       next_row_end;
 
+  // The row and step after the held position are kept in registers, so
+  // that no increment sits in front of the program decode.
+  logic [4:0] row_next;
+  logic [5:0] step_next;
+
   always_comb begin
     if (prog_load) begin
       dec_phase = load_phase;
@@ -115,12 +119,12 @@ module norfork_solver (
       dec_step  = 6'd0;
     end else if (op_row_end) begin
       dec_phase = pos_phase;
-      dec_row   = (pos_phase == PH_BACK) ? pos_row - 5'd1 : pos_row + 5'd1;
+      dec_row   = row_next;
       dec_step  = 6'd0;
     end else begin
       dec_phase = pos_phase;
       dec_row   = pos_row;
-      dec_step  = pos_step + 6'd1;
+      dec_step  = step_next;
     end
   end
 
@@ -163,7 +167,8 @@ module norfork_solver (
     if (prog_load | issue) begin
       pos_phase  <= dec_phase;
       pos_row    <= dec_row;
-      pos_step   <= dec_step;
+      row_next   <= (dec_phase == PH_BACK) ? dec_row - 5'd1 : dec_row + 5'd1;
+      step_next  <= dec_step + 6'd1;
       op_kind    <= next_kind;
       op_dst     <= next_dst;
       op_src_a   <= next_src_a;

@@ -65,7 +65,7 @@ module norfork_fp_add (
 
   logic [7:0]  s2_exp;
   logic [26:0] s2_big;
-  logic [26:0] s2_small;
+  logic [27:0] s2_addend;
   logic        s2_sign;
   logic        s2_sub;
   logic        s2_nan;
@@ -75,7 +75,7 @@ module norfork_fp_add (
   always_ff @(posedge clk) begin
     s2_exp      <= s1_exp;
     s2_big      <= {s1_big, 3'd0};
-    s2_small    <= {shifted[49:24], shifted[23:0] != 24'd0};
+    s2_addend   <= s1_sub ? ~{1'b0, shifted[49:24], shifted[23:0] != 24'd0} : {1'b0, shifted[49:24], shifted[23:0] != 24'd0};
     s2_sign     <= s1_sign;
     s2_sub      <= s1_sub;
     s2_nan      <= s1_nan;
@@ -83,20 +83,67 @@ module norfork_fp_add (
     s2_inf_sign <= s1_inf_sign;
   end
 
-  // add and count leading zeros
+  // Add and count leading zeros. The small operand comes inverted for a
+  // subtraction, and both the sum and the count are written out as trees,
+  // because the adder and the priority encoder that synthesis builds
+  // ripple.
+  function automatic logic [28:0] add_prefix(input logic [28:0] x, input logic [28:0] y);
+    logic [28:0] generate_bits;
+    logic [28:0] propagate_bits;
+    logic [28:0] generate_next;
+    logic [28:0] propagate_next;
+    generate_bits  = x & y;
+    propagate_bits = x ^ y;
+    for (int span = 1; span < 29; span = span * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = span; i < 29; i++) begin
+        generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (x ^ y) ^ {generate_bits[27:0], 1'b0};
+  endfunction
+
+  function automatic logic [4:0] leading_zeros(input logic [31:0] value);
+    logic [15:0]      zero2;
+    logic [15:0]      count2;
+    logic [7:0]       zero4;
+    logic [7:0][1:0]  count4;
+    logic [3:0]       zero8;
+    logic [3:0][2:0]  count8;
+    logic [1:0]       zero16;
+    logic [1:0][3:0]  count16;
+    for (int i = 0; i < 16; i++) begin
+      zero2[i]  = ~value[2*i + 1] & ~value[2*i];
+      count2[i] = ~value[2*i + 1];
+    end
+    for (int i = 0; i < 8; i++) begin
+      zero4[i]  = zero2[2*i + 1] & zero2[2*i];
+      count4[i] = zero2[2*i + 1] ? {1'b1, count2[2*i]} : {1'b0, count2[2*i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      zero8[i]  = zero4[2*i + 1] & zero4[2*i];
+      count8[i] = zero4[2*i + 1] ? {1'b1, count4[2*i]} : {1'b0, count4[2*i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      zero16[i]  = zero8[2*i + 1] & zero8[2*i];
+      count16[i] = zero8[2*i + 1] ? {1'b1, count8[2*i]} : {1'b0, count8[2*i + 1]};
+    end
+    return zero16[1] ? {1'b1, count16[0]} : {1'b0, count16[1]};
+  endfunction
+
+  logic [28:0] total;
   logic [27:0] sum;
   logic [4:0]  lead;
 
-  assign sum = s2_sub ? ({1'b0, s2_big} - {1'b0, s2_small}) : ({1'b0, s2_big} + {1'b0, s2_small});
+  assign total = add_prefix({1'b0, s2_big, 1'b1}, {s2_addend, s2_sub});
+  assign sum   = total[28:1];
 
-  always_comb begin
-    lead = 5'd27;
-    for (int i = 0; i < 27; i++) begin
-      if (sum[i]) begin
-        lead = 5'(26 - i);
-      end
-    end
-  end
+  // a one below the sum bounds the count at 27
+  assign lead = leading_zeros({sum[26:0], 5'b10000});
 
   logic [7:0]  s3_exp;
   logic [27:0] s3_sum;

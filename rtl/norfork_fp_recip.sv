@@ -38,12 +38,11 @@ module norfork_fp_recip (
     end
   end
 
-  // radix-4 digit recurrence on 2^50 / mantissa
+  // one quotient bit a cycle of 2^50 / mantissa
   logic [23:0] divisor;
-  logic [25:0] divisor3;
   logic [23:0] remainder;
   logic [25:0] quotient;
-  logic [3:0]  count;
+  logic [4:0]  count;
   logic [8:0]  exp_result;
   logic        sign;
   logic        operand_special;
@@ -53,30 +52,20 @@ module norfork_fp_recip (
   assign operand_special = (operand[30:23] == 8'd0) | (operand[30:23] == 8'hFF);
   assign operand_exact   = operand[22:0] == 23'd0;
 
-  logic [25:0] shifted;
-  logic [26:0] minus1;
-  logic [26:0] minus2;
-  logic [26:0] minus3;
-  logic [1:0]  digit;
-  logic [25:0] next_remainder;
+  logic [24:0] shifted;
+  logic [25:0] trial;
+  logic        digit;
+  logic [24:0] next_remainder;
 
-  assign shifted = {remainder, 2'b00};
-  assign minus1  = {1'b0, shifted} - {3'b000, divisor};
-  assign minus2  = {1'b0, shifted} - {2'b00, divisor, 1'b0};
-  assign minus3  = {1'b0, shifted} - {1'b0, divisor3};
+  assign shifted = {remainder, 1'b0};
+  assign trial   = {1'b0, shifted} - {2'b00, divisor};
 
   always_comb begin
-    if (~minus3[26]) begin
-      digit          = 2'd3;
-      next_remainder = minus3[25:0];
-    end else if (~minus2[26]) begin
-      digit          = 2'd2;
-      next_remainder = minus2[25:0];
-    end else if (~minus1[26]) begin
-      digit          = 2'd1;
-      next_remainder = minus1[25:0];
+    if (~trial[25]) begin
+      digit          = 1'b1;
+      next_remainder = trial[24:0];
     end else begin
-      digit          = 2'd0;
+      digit          = 1'b0;
       next_remainder = shifted;
     end
   end
@@ -108,7 +97,7 @@ module norfork_fp_recip (
           state <= (operand_special | operand_exact) ? HOLD : DIVIDE;
         end
         DIVIDE: begin
-          if (count == 4'd12) begin
+          if (count == 5'd25) begin
             state <= ROUND;
           end
         end
@@ -132,10 +121,9 @@ module norfork_fp_recip (
       SELECT: begin
         sign       <= operand[31];
         divisor    <= {1'b1, operand[22:0]};
-        divisor3   <= {2'b00, 1'b1, operand[22:0]} + {1'b0, 1'b1, operand[22:0], 1'b0};
         remainder  <= 24'hFFFFFF - {1'b1, operand[22:0]} + 24'd1;
         exp_result <= 9'd253 - {1'b0, operand[30:23]};
-        count      <= 4'd0;
+        count      <= 5'd0;
         if (operand[30:23] == 8'hFF) begin
           y <= (operand[22:0] != 23'd0) ? 32'h7FC00000 : {operand[31], 31'd0};
         end else if (operand[30:23] == 8'd0) begin
@@ -148,8 +136,8 @@ module norfork_fp_recip (
       end
       DIVIDE: begin
         remainder <= next_remainder[23:0];
-        quotient  <= {quotient[23:0], digit};
-        count     <= count + 4'd1;
+        quotient  <= {quotient[24:0], digit};
+        count     <= count + 5'd1;
       end
       ROUND: begin
         if (exp_round[8] | (exp_round == 9'd0)) begin

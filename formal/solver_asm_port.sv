@@ -17,6 +17,7 @@ module norfork_solver_asm_port (
 
   norfork_solver u_solver (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst            (rst),
     .init_start     (init_start),
     .init_done      (),
@@ -67,6 +68,11 @@ module norfork_solver_asm_port (
     first <= 1'b0;
   end
 
+  // The solver keeps the step after the held one, so the held step is one less.
+  logic [5:0] held_step;
+
+  assign held_step = u_solver.step_next - 6'd1;
+
   // program decoded at the held position
   logic [3:0] rom_kind;
   logic [5:0] rom_src_a;
@@ -76,7 +82,7 @@ module norfork_solver_asm_port (
   norfork_solver_program u_rom (
     .phase      (u_solver.pos_phase),
     .row        (u_solver.pos_row),
-    .step       (u_solver.pos_step),
+    .step       (held_step),
     .first_pass (u_solver.pass == 3'd1),
     .shift      (ego_dist[15:10]),
     .kind       (rom_kind),
@@ -151,7 +157,7 @@ module norfork_solver_asm_port (
           assert (rom_kind != K_MSTORE);
         end
         if ((u_solver.op_kind == K_MUL) & u_solver.op_aux) begin
-          assert ((u_solver.pos_phase == PH_FWD) & (u_solver.pos_step == 6'd6) & (u_solver.pos_row <= 5'd18));
+          assert ((u_solver.pos_phase == PH_FWD) & (held_step == 6'd6) & (u_solver.pos_row <= 5'd18));
         end
         assert (((u_solver.state == S_INIT) & (u_solver.pos_phase == 3'd0))
               | ((u_solver.state == S_FWD) & (u_solver.pos_phase == 3'd1))
@@ -175,11 +181,16 @@ module norfork_solver_asm_port (
         assert (u_solver.prog_load & (u_solver.state == S_FWD));
       end
 
+      // the row that follows the held position
+      if (u_solver.prog_active) begin
+        assert (u_solver.row_next == ((u_solver.pos_phase == 3'd2) ? u_solver.pos_row - 5'd1 : u_solver.pos_row + 5'd1));
+      end
+
       // forward position and released rows, one release in step 6 of rows 0 to 18
       if (u_solver.prog_active & (u_solver.state == S_FWD)) begin
-        assert (((u_solver.pos_row <= 5'd18) & (u_solver.pos_step <= 6'd35))
-              | ((u_solver.pos_row == 5'd19) & (u_solver.pos_step <= 6'd3)));
-        assert (released == u_solver.pos_row + ((u_solver.pos_step > 6'd6) ? 5'd1 : 5'd0));
+        assert (((u_solver.pos_row <= 5'd18) & (held_step <= 6'd35))
+              | ((u_solver.pos_row == 5'd19) & (held_step <= 6'd3)));
+        assert (released == u_solver.pos_row + ((held_step > 6'd6) ? 5'd1 : 5'd0));
       end
       if (forward & ~u_solver.prog_active) begin
         assert (released == 5'd19);

@@ -17,6 +17,7 @@ module norfork_solver_released (
 
   norfork_solver u_solver (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst            (rst),
     .init_start     (init_start),
     .init_done      (),
@@ -56,6 +57,11 @@ module norfork_solver_released (
     first <= 1'b0;
   end
 
+  // The solver keeps the step after the held one, so the held step is one less.
+  logic [5:0] held_step;
+
+  assign held_step = u_solver.step_next - 6'd1;
+
   // program decoded at the held position
   logic [3:0] rom_kind;
   logic       rom_aux;
@@ -64,7 +70,7 @@ module norfork_solver_released (
   norfork_solver_program u_rom (
     .phase      (u_solver.pos_phase),
     .row        (u_solver.pos_row),
-    .step       (u_solver.pos_step),
+    .step       (held_step),
     .first_pass (u_solver.pass == 3'd1),
     .shift      (ego_dist[15:10]),
     .kind       (rom_kind),
@@ -96,7 +102,7 @@ module norfork_solver_released (
           assert (u_solver.op_aux == rom_aux);
         end
         if ((u_solver.op_kind == 4'd1) & u_solver.op_aux) begin
-          assert ((u_solver.pos_phase == 3'd1) & (u_solver.pos_step == 6'd6) & (u_solver.pos_row <= 5'd18));
+          assert ((u_solver.pos_phase == 3'd1) & (held_step == 6'd6) & (u_solver.pos_row <= 5'd18));
         end
         assert (((u_solver.state == 4'd1) & (u_solver.pos_phase == 3'd0))
               | ((u_solver.state == 4'd5) & (u_solver.pos_phase == 3'd1))
@@ -114,11 +120,16 @@ module norfork_solver_released (
               | ((u_solver.state == 4'd11) & (u_solver.load_phase == 3'd5)));
       end
 
+      // the row that follows the held position
+      if (u_solver.prog_active) begin
+        assert (u_solver.row_next == ((u_solver.pos_phase == 3'd2) ? u_solver.pos_row - 5'd1 : u_solver.pos_row + 5'd1));
+      end
+
       // one release in each forward row before the tail
       if (u_solver.prog_active & (u_solver.pos_phase == 3'd1)) begin
-        assert (((u_solver.pos_row <= 5'd18) & (u_solver.pos_step <= 6'd35))
-              | ((u_solver.pos_row == 5'd19) & (u_solver.pos_step <= 6'd3)));
-        assert (u_solver.u_assembly.released <= u_solver.pos_row + ((u_solver.pos_step > 6'd6) ? 5'd1 : 5'd0));
+        assert (((u_solver.pos_row <= 5'd18) & (held_step <= 6'd35))
+              | ((u_solver.pos_row == 5'd19) & (held_step <= 6'd3)));
+        assert (u_solver.u_assembly.released <= u_solver.pos_row + ((held_step > 6'd6) ? 5'd1 : 5'd0));
       end
     end
   end

@@ -3,7 +3,8 @@ PROOFS := $(CHECKS)/proofs
 PROOF_COPIES := $(PROOFS)/copies
 PROOF_RTL := rtl/norfork_solver.sv rtl/norfork_solver_assembly.sv rtl/norfork_solver_program.sv \
   rtl/norfork_fp_add.sv rtl/norfork_fp_from_int.sv rtl/norfork_fp_ge.sv rtl/norfork_fp_mul.sv \
-  rtl/norfork_fp_recip.sv rtl/norfork_fp_to_int.sv rtl/norfork_sram_128x64.sv
+  rtl/norfork_fp_recip.sv rtl/norfork_fp_to_int.sv rtl/norfork_sram_128x64.sv \
+  rtl/norfork_clock_gate.sv
 
 .PHONY: mutant_proofs mutant_equiv
 

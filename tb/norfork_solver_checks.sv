@@ -8,6 +8,7 @@ package norfork_solver_checks_pkg;
   int writes       = 0;
   int unit_writes [4] = '{0, 0, 0, 0};
   int compared     = 0;
+  int recip_waits  = 0;
   int solves       = 0;
   int worst_solve  = 0;
   int errors       = 0;
@@ -54,7 +55,6 @@ module norfork_solver_checks #(
   input logic        wr_en,
   input logic [4:0]  wr_dst,
   input logic [31:0] wr_data,
-  input logic        cv_we,
   input logic        assembly_start,
   input logic        moment_read,
   input logic        back,
@@ -122,6 +122,12 @@ module norfork_solver_checks #(
       end
       if ($isunknown({mul_write, add_write, load_write, recip_write, recip_done, wr_en})) begin
         fail("write request unknown");
+      end
+      if ((recip_write === 1'b1) && (recip_done !== 1'b1)) begin
+        fail("reciprocal write without a result");
+      end
+      if ((recip_done === 1'b1) && (recip_write !== 1'b1)) begin
+        recip_waits++;
       end
       if (wr_en !== (requests != 0)) begin
         fail($sformatf("write port enable %b with %0d requests", wr_en, requests));
@@ -265,8 +271,8 @@ module norfork_solver_checks_summary;
   import norfork_solver_checks_pkg::*;
 
   final begin
-    $display("solver_checks: %0d solvers, %0d writes (mul %0d, add %0d, load %0d, recip %0d), %0d values compared, %0d solves",
-             solvers, writes, unit_writes[0], unit_writes[1], unit_writes[2], unit_writes[3], compared, solves);
+    $display("solver_checks: %0d solvers, %0d writes (mul %0d, add %0d, load %0d, recip %0d), %0d values compared, %0d reciprocal cycles held, %0d solves",
+             solvers, writes, unit_writes[0], unit_writes[1], unit_writes[2], unit_writes[3], compared, recip_waits, solves);
     if (solves != 0) begin
       $display("FIGURE solve_cycles %0d", worst_solve);
     end
@@ -296,7 +302,6 @@ bind norfork_solver norfork_solver_checks u_solver_checks (
   .wr_en          (wr_en),
   .wr_dst         (wr_dst),
   .wr_data        (wr_data),
-  .cv_we          (cv_we),
   .assembly_start (asm_start),
   .moment_read    (asm_rd_en),
   .back           (state == S_BACK),

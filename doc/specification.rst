@@ -605,7 +605,7 @@ intake never wait for ``prof_ready``.
 Latency
 -------
 
-The lanes take 17 cycles of fill, and the solve takes 1,443 cycles for every
+The lanes take 17 cycles of fill, and the solve takes 1,456 cycles for every
 pass and any data (see the solver's microarchitecture below). The figures at
 two lanes apply to the built block.
 
@@ -623,8 +623,8 @@ two lanes apply to the built block.
      - 4,096 + 17 + 28
      - 2,048 + 17 + 56
    * - one solve
-     - 1,443 (bound 3,500)
-     - 1,443 (bound 3,500)
+     - 1,456 (bound 3,500)
+     - 1,456 (bound 3,500)
    * - four passes and solves
      - 22,336
      - 14,256
@@ -1116,8 +1116,11 @@ Operations
 Every operation reads its operands in the cycle in which it issues. The
 multiplier, the adder and the loads write their result into the register
 file four cycles later, on a shared write port, so that a dependent operation
-issues five cycles after its producer. The reciprocal writes in the first
-cycle after it finishes in which that port is free.
+issues five cycles after its producer. Their results travel to the port in
+one tag pipeline of that length, so two of them never reach it in the same
+cycle. The reciprocal holds its result until a cycle in which no tag writes
+and writes then. The conversion registers have their own write path from the
+assembly and are never written through the port.
 
 .. list-table::
    :header-rows: 1
@@ -1134,7 +1137,7 @@ cycle after it finishes in which that port is free.
    * - ``RECIP``
      - ``frecip(a)``, optionally of ``a`` raised to ``PIVOT_FLOOR`` by
        ``fge``
-     - 18 or more
+     - 31 or more
    * - ``LOAD``, ``STORE``
      - one half of an LDLT store word into a register, or two registers into a
        word
@@ -1166,23 +1169,26 @@ pipeline stage.
      - register read
      - register read, sign of b inverted for ``SUB``
    * - 1
-     - four 24 x 6 partial products, exponent sum, special operands
+     - two 24 x 12 partial products, each reduced to a sum and a carry word
+       by five levels of carry-save adders, exponent sum, special operands
      - flush, magnitude compare, swap, exponent difference
    * - 2
-     - sum of the partial products (48 bits)
-     - alignment shift with guard, round and sticky bits
+     - the four words added by two carry-save levels and a 48-bit
+       parallel-prefix adder
+     - alignment shift with guard, round and sticky bits, the aligned
+       operand inverted for a subtraction
    * - 3
-     - normalization and rounding
-     - 28-bit sum and leading-zero count
+     - normalization, guard, sticky and round bit
+     - 28-bit sum with the carry-in of a subtraction, leading-zero count
    * - 4
-     - overflow, flush to zero, NaN, packing
+     - rounding increment, overflow, flush to zero, NaN, packing
      - normalization, rounding, flush to zero, packing
 
 The reciprocal unit selects the pivot in its first cycle, sets up the
-divisor and its triple in the second, forms two quotient bits a cycle for 13
-cycles from ``2^50 / m`` (m the 24-bit mantissa) with three comparisons in
-parallel, and rounds in the last cycle. Operands that are zero, infinite, NaN
-or a power of two skip the division.
+divisor in the second, forms one quotient bit a cycle for 26 cycles from
+``2^50 / m`` (m the 24-bit mantissa) by one trial subtraction, and rounds in
+the last cycle. Operands that are zero, infinite, NaN or a power of two skip
+the division.
 
 Assembly
 ~~~~~~~~
@@ -1238,6 +1244,10 @@ subtractions while row i - 1 loads its operands and forms its products with
 dependent chain. The closing row of the factorization stores ``y[18]`` and
 loads the first operands of the back substitution.
 
+The sequencer keeps the position of the held operation together with the
+row and the step that follow it, so that the next operation is decoded from
+registers without an increment in front of the program.
+
 LDLT store
 ~~~~~~~~~~
 
@@ -1281,14 +1291,25 @@ then starts. After the last pass the state copy, the hand-off (or
 Solve time
 ~~~~~~~~~~
 
-One solve takes 1,443 cycles from the first moment read to the last write of
+One solve takes 1,456 cycles from the first moment read to the last write of
 ``coef_q``, for every pass and any data, because the program and its stalls do
-not depend on the values. Of these about 1,070 are the factorization, at 57
-cycles a row, and 375 the back substitution. The figure was measured by the
-solver unit testbench over scenario seeds 1 to 30. In the same testbench
-(seed 1) the initialization took 97 cycles and the prediction 882, both outside
-the solve. The prediction runs after the hand-off, so that it is not part of
-the latency to the profile packet.
+not depend on the values. Of these 1,086 are the factorization, at 57 cycles a
+row from row 3 on, with its closing row, and 370 the back substitution, at 20
+cycles a row for rows 14 to 0.
+
+The reciprocal of a pivot takes 31 cycles from its issue to its write, and
+the program hides it behind the next row in every row but the last. The
+closing row waits for ``invD[18]``, so the 13 cycles by which the reciprocal
+grew from release 1.1 (13 quotient cycles more) add once to the solve, which
+took 1,443 cycles in release 1.1. The multiplier, the adder and the loads keep
+the write latency of release 1.1.
+
+The figure is the worst solve that the solver checker reports as ``FIGURE
+solve_cycles`` in the bench's ten runs of branch ``rtl-solver``, and all 144
+solves of those runs took 1,456 cycles. In the ``workload`` run the
+initialization took 110 cycles and the prediction 1,128, both outside the
+solve. The prediction runs after the hand-off, so that it is not part of the
+latency to the profile packet.
 
 Ring node and emitter pipelines
 -------------------------------

@@ -261,6 +261,7 @@ CLOCK_TREE_DB ?= $(FINAL).odb
 CLOCK_TREE_SPEF ?= $(FINAL).spef
 CLOCK_INSERTION_LIMIT ?= 380
 CLOCK_SKEW_LIMIT ?= 60
+CLOCK_PORT_ROW_LIMIT ?= 10
 
 clock_tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF) scripts/check_clock_tree.tcl
 	@mkdir -p $(CHECKS)/clock_tree
@@ -269,6 +270,7 @@ clock_tree: $(CLOCK_TREE_DB) $(CLOCK_TREE_SPEF) scripts/check_clock_tree.tcl
 	  log=$(CHECKS)/clock_tree/$$corner.log; \
 	  CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_CORNER=$$corner \
 	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	    CLOCK_PORT_ROW_LIMIT=$(CLOCK_PORT_ROW_LIMIT) \
 	    $(LAYOUT_CHECKS) scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  grep "^clock_tree" $$log || true; \
 	  grep -Eq "^clock_tree: [a-z]+ (PASS|FAIL) on" $$log || tail -5 $$log; \

@@ -359,6 +359,30 @@ proc size_leaf {leaf pins clock means sizes tolerance} {
   list $best_gap $best_mean [expr {$best ne $original}]
 }
 
+# A delay buffer chosen with the tree's estimated wires can lie a few ps off
+# once the tree is routed, so a leaf that has one and is still outside the
+# tolerance tries every delay size again with the leaf sized to it.
+proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
+  set db [ord::get_db]
+  set original_delay [[$delay getMaster] getName]
+  set original_leaf [[$leaf getMaster] getName]
+  set best_gap $gap
+  set best_delay $original_delay
+  set best_leaf $original_leaf
+  foreach delay_size $::leaf_delay_cells {
+    $delay swapMaster [$db findMaster $delay_size]
+    lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] trial_gap
+    if {$trial_gap < $best_gap - 0.5} {
+      set best_gap $trial_gap
+      set best_delay $delay_size
+      set best_leaf [[$leaf getMaster] getName]
+    }
+  }
+  $delay swapMaster [$db findMaster $best_delay]
+  $leaf swapMaster [$db findMaster $best_leaf]
+  return [expr {$best_delay ne $original_delay || $best_leaf ne $original_leaf}]
+}
+
 proc balance_pass {clock scenes sizes tolerance} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -391,7 +415,12 @@ proc balance_pass {clock scenes sizes tolerance} {
     incr changed $resized
     set input [$leaf findITerm A]
     set feed [$input getNet]
-    if {$gap <= $tolerance || $mean >= 0 || [string match *_delay [[[$feed getFirstOutput] getInst] getName]]} {
+    set feed_driver [[$feed getFirstOutput] getInst]
+    if {$gap > $tolerance && [string match *_delay [$feed_driver getName]]} {
+      incr changed [resize_delay $feed_driver $leaf $pins $clock $means $sizes $tolerance $gap]
+      continue
+    }
+    if {$gap <= $tolerance || $mean >= 0} {
       continue
     }
     set delay [odb::dbInst_create $block [$db findMaster [lindex $::leaf_delay_cells 0]] ${leaf_name}_delay]

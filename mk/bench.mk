@@ -1,12 +1,14 @@
 # bench runs with the bound checkers, on the RTL and on a gate netlist
 BENCH := build/bench
 BENCH_BAD := build/bench_bad
-BENCH_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv
+BENCH_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv tb/norfork_solver_checks.sv
+# A flattened netlist has no solver module for its checker to bind to.
+GATE_BENCH_CHECKS := $(filter-out tb/norfork_solver_checks.sv,$(BENCH_CHECKS))
 BENCH_PERIOD_NS := 0.75757
 
 # One extended regex a checker, each in single quotes, for the summary line
 # that the checker prints at the end of every run.
-BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros'
+BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros' '^solver_checks: [0-9]+ solvers'
 
 BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
   sys.exit("bench: a plusargs entry with a space") if any(" " in run for run in runs) else print(" ".join(runs))')
@@ -83,9 +85,10 @@ $(CHECKS)/netlists/final.v: $(FINAL).odb scripts/write_netlist.tcl
 # mid-traffic. The other runs are left to the RTL.
 BENCH_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus
 
-bench_gates: $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES)
+bench_gates: BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros'
+bench_gates: $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES)
 	@mkdir -p $(BENCH)
-	@printf '%s\n' $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) > $(BENCH)/gates.f
+	@printf '%s\n' $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES) > $(BENCH)/gates.f
 	$(call bench_runs,$(BENCH)/gates.f,$(BENCH)/gates,$(BENCH_GATE_RUNS),sim_gates,bench_gates)
 
 # Bad inputs of the SRAM clock checker. Each is a copy of rtl/ or of the

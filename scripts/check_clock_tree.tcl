@@ -4,6 +4,7 @@ set parasitics $::env(CLOCK_TREE_SPEF)
 set corner $::env(CLOCK_TREE_CORNER)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set row_limit $::env(CLOCK_PORT_ROW_LIMIT)
 set scene [string tolower $corner]
 
 # One corner is loaded a session, because with several loaded the timer can
@@ -140,8 +141,15 @@ foreach clock {clk ring_clk} {
     }
     if {[llength $offsets]} {
       dict incr found $group [llength $offsets]
-      puts [format "clock_tree: %s %s %s: %d registers from %+.1f to %+.1f ps of the mean" $scene $clock $group \
-        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      set low [tcl::mathfunc::min {*}$offsets]
+      set high [tcl::mathfunc::max {*}$offsets]
+      set row_verdict PASS
+      if {max(abs($low), abs($high)) > $row_limit} {
+        set row_verdict FAIL
+        incr failures
+      }
+      puts [format "clock_tree: %s %s %s: %d registers from %+.1f to %+.1f ps of the mean, %s against %g ps" $scene $clock $group \
+        [llength $offsets] $low $high $row_verdict $row_limit]
     }
   }
 }

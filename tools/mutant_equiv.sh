@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tools/mutant_equiv.sh MUTANT RUN_DIR THREADS
-# MUTANT is asm_port (solver line 414) or tag_valid (solver assembly line 138)
+# MUTANT is asm_port (solver line 435) or tag_valid (solver assembly line 138)
 set -euo pipefail
 
 mutant=$1
@@ -14,7 +14,7 @@ solver=(rtl/norfork_solver.sv rtl/norfork_solver_assembly.sv rtl/norfork_solver_
 case $mutant in
   asm_port)
     source_file=rtl/norfork_solver.sv
-    edit=(414 "~asm_port" "~1'b0")
+    edit=(435 "~asm_port" "~1'b0")
     ;;
   tag_valid)
     source_file=rtl/norfork_solver_assembly.sv

@@ -176,9 +176,53 @@ proc clock_means {clock scenes} {
 # instead, each kept only where it brings the worst row closer to the mean.
 set port_row_limit 7.0
 
+# clock pins of the registers below a tree buffer
+proc subtree_registers {buffer} {
+  set pins {}
+  set nets [list [[$buffer findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# whether every register below a buffer stays within the clock's earliest and
+# latest arrival at each scene, so that a branch sized for the port rows
+# widens no skew
+proc within_spread {buffer clock bounds} {
+  foreach name [subtree_registers $buffer] {
+    set pin [get_pins $name]
+    foreach {scene low high} $bounds {
+      set at [pin_arrival $pin $clock $scene]
+      if {$at < $low - 0.5 || $at > $high + 0.5} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc size_port_branches {clock scenes sizes} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set bounds {}
+  foreach scene $scenes {
+    lassign [arrival_summary [register_arrivals $clock $scene]] mean low high
+    lappend bounds $scene $low $high
+  }
   set means [clock_means $clock $scenes]
   lassign [port_row_gap $clock $means] worst worst_pin excess
   puts [format "size_port_branches: %s port rows start %.1f ps from the mean at %s" $clock $worst $worst_pin]
@@ -217,7 +261,7 @@ proc size_port_branches {clock scenes sizes} {
         $buffer swapMaster [$db findMaster $size]
         set trial_means [clock_means $clock $scenes]
         lassign [port_row_gap $clock $trial_means] gap gap_pin trial_excess
-        if {$trial_excess < 0.95 * $best_excess && $gap < $worst + 1.0} {
+        if {$trial_excess < 0.95 * $best_excess && $gap < $worst + 1.0 && [within_spread $buffer $clock $bounds]} {
           set best $size
           set best_excess $trial_excess
         }
@@ -361,7 +405,8 @@ proc size_leaf {leaf pins clock means sizes tolerance} {
 
 # A delay buffer chosen with the tree's estimated wires can lie a few ps off
 # once the tree is routed, so a leaf that has one and is still outside the
-# tolerance tries every delay size again with the leaf sized to it.
+# tolerance tries every delay and leaf size again, the larger leaf sizes as
+# faster delays among them, and then the leaf without its delay buffer.
 proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
   set db [ord::get_db]
   set original_delay [[$delay getMaster] getName]
@@ -369,7 +414,7 @@ proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
   set best_gap $gap
   set best_delay $original_delay
   set best_leaf $original_leaf
-  foreach delay_size $::leaf_delay_cells {
+  foreach delay_size [lsort -unique [concat $::leaf_delay_cells $sizes]] {
     $delay swapMaster [$db findMaster $delay_size]
     lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] trial_gap
     if {$trial_gap < $best_gap - 0.5} {
@@ -379,6 +424,22 @@ proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
     }
   }
   $delay swapMaster [$db findMaster $best_delay]
+  $leaf swapMaster [$db findMaster $best_leaf]
+
+  # without the delay buffer, if that comes closer
+  set input [$leaf findITerm A]
+  set delayed [$input getNet]
+  set feed [[$delay findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] bypass_gap
+  if {$bypass_gap < $best_gap - 0.5} {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    return 1
+  }
+  $input disconnect
+  $input connect $delayed
   $leaf swapMaster [$db findMaster $best_leaf]
   return [expr {$best_delay ne $original_delay || $best_leaf ne $original_leaf}]
 }

@@ -81,9 +81,10 @@ $(CHECKS)/netlists/final.v: $(FINAL).odb scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_CHECKS) scripts/write_netlist.tcl > $(CHECKS)/netlists/final.log 2>&1 || (tail -20 $(CHECKS)/netlists/final.log; exit 1)
 
-# The workload reaches every SRAM, and clk_reset and bus hold clk resets in
-# mid-traffic. The other runs are left to the RTL.
-BENCH_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus
+# The workload reaches every SRAM, clk_reset and bus hold clk resets in
+# mid-traffic, and backpressure drops a profile at the emitter, which
+# depends on the cycle counts. The other runs are left to the RTL.
+BENCH_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus +test=backpressure
 
 bench_gates: BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros'
 bench_gates: $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES)

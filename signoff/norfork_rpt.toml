@@ -44,13 +44,14 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.v"]
 
-# The design's bench with the checkers of tb/norfork_assertions.sv, the SRAM
-# clock checker and the solver's write port and solve time checker bound into
-# the design. It stands apart because the design's
+# The design's bench with the checkers of tb/norfork_assertions.sv and the SRAM
+# clock checker bound into the design. The solver's checker runs in make bench
+# instead, because the mutant check reads the RTL flattened, where it finds no
+# solver to bind to and fails every run. It stands apart because the design's
 # own bench may not bind into the design, and it does not count at a release.
 [[extra_bench]]
 top = "norfork_tb"
-files = ["tb/norfork_tb.sv", "tb/norfork_assertions.sv", "tb/norfork_sram_clock_checks.sv", "tb/norfork_solver_checks.sv"]
+files = ["tb/norfork_tb.sv", "tb/norfork_assertions.sv", "tb/norfork_sram_clock_checks.sv"]
 plusargs = ["+test=workload", "+test=stride", "+test=sparse", "+test=backpressure", "+test=clk_reset", "+test=ring_reset", "+test=ring", "+test=bus", "+test=intake", "+test=ego"]
 
 # reset inputs pass a two-flop synchronizer in their own domain

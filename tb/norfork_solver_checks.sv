@@ -18,17 +18,49 @@ package norfork_solver_checks_pkg;
   // Binary32 as the solver computes it: subnormal operands count as zero.
   // Only results that are finite, normal and clear of the subnormal range
   // are judged, because there the solver rounds exactly as IEEE 754 does.
+  // The operands are widened to binary64 by hand and the result rounded back
+  // to nearest even by hand, since simulators differ in how they hold a
+  // shortreal. A product of two binary32 values is exact in binary64, and so
+  // is a sum unless one operand lies far below the other's last bit.
+  function automatic real widen(input logic [31:0] a);
+    if (a[30:23] == 8'd0) begin
+      return $bitstoreal({a[31], 63'd0});
+    end
+    return $bitstoreal({a[31], 11'(int'(a[30:23]) - 127 + 1023), a[22:0], 29'd0});
+  endfunction
+
+  function automatic logic [31:0] narrow(input real r);
+    logic [63:0] bits;
+    logic [24:0] kept;
+    logic [28:0] rest;
+    int exponent;
+    bits = $realtobits(r);
+    if (bits[62:0] == 63'd0) begin
+      return {bits[63], 31'd0};
+    end
+    exponent = int'(bits[62:52]) - 1023 + 127;
+    kept = {2'b01, bits[51:29]};
+    rest = bits[28:0];
+    if (rest[28] && ((rest[27:0] != 28'd0) || kept[0])) begin
+      kept = kept + 25'd1;
+    end
+    if (kept[24]) begin
+      exponent++;
+      kept = kept >> 1;
+    end
+    if ((exponent <= 0) || (exponent >= 255)) begin
+      return {bits[63], 8'hFF, 23'd1};
+    end
+    return {bits[63], 8'(exponent), kept[22:0]};
+  endfunction
+
   function automatic bit expected(input bit product, input logic [31:0] a, input logic [31:0] b,
                                   output logic [31:0] y);
-    shortreal x;
-    shortreal z;
     logic [31:0] r;
     if ($isunknown({a, b}) || (a[30:23] == 8'hFF) || (b[30:23] == 8'hFF)) begin
       return 1'b0;
     end
-    x = $bitstoshortreal((a[30:23] == 8'd0) ? {a[31], 31'd0} : a);
-    z = $bitstoshortreal((b[30:23] == 8'd0) ? {b[31], 31'd0} : b);
-    r = $shortrealtobits(product ? x * z : x + z);
+    r = narrow(product ? widen(a) * widen(b) : widen(a) + widen(b));
     y = r;
     return (r[30:0] == 31'd0) || ((r[30:23] >= 8'd2) && (r[30:23] <= 8'd253));
   endfunction

@@ -26,10 +26,10 @@ module norfork_fit_lane #(
   localparam int MOMENTS       = 14;
 
   // tag pipeline depth, counted from the read stage to the accumulators
-  localparam int ACC_STAGE    = 15;
+  localparam int ACC_STAGE    = 14;
   localparam int DATA_STAGE   = 2;
-  localparam int COEF_STAGE   = 6;
-  localparam int WEIGHT_STAGE = 12;
+  localparam int COEF_STAGE   = 5;
+  localparam int WEIGHT_STAGE = 11;
 
   function automatic logic [8:0] last_slot(input logic [9:0] count);
     logic [9:0] slots;
@@ -186,10 +186,10 @@ module norfork_fit_lane #(
     basis_pipe <= {basis_pipe[5:0], basis};
   end
 
-  logic [10:0][15:0] height_pipe;
+  logic [9:0][15:0] height_pipe;
 
   always_ff @(posedge clk) begin
-    height_pipe <= {height_pipe[9:0], sample_h};
+    height_pipe <= {height_pipe[8:0], sample_h};
   end
 
   // coefficients of the segment
@@ -236,8 +236,8 @@ module norfork_fit_lane #(
   logic signed [16:0] residual_neg;
   logic [15:0]        tukey_a;
 
-  assign residual     = 17'($signed(height_pipe[5])) - 17'($signed(profile));
-  assign residual_neg = 17'($signed(profile)) - 17'($signed(height_pipe[5]));
+  assign residual     = 17'($signed(height_pipe[4])) - 17'($signed(profile));
+  assign residual_neg = 17'($signed(profile)) - 17'($signed(height_pipe[4]));
 
   always_ff @(posedge clk) begin
     tukey_a <= residual[16] ? residual_neg[15:0] : residual[15:0];
@@ -319,7 +319,7 @@ module norfork_fit_lane #(
     ) u_mult (
       .clk      (clk),
       .in_g     (weighted[j]),
-      .in_b     (height_pipe[10]),
+      .in_b     (height_pipe[9]),
       .out_low  (product_low[10+j]),
       .out_high (product_high[10+j])
     );

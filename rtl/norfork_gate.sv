@@ -15,9 +15,9 @@ module norfork_gate #(
   output logic [EPOCH_BITS-1:0]               out_epoch
 );
 
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 6;
 
-  // basis, four cycles
+  // basis, three cycles
   logic [14:0] basis [4];
 
   norfork_basis u_basis (
@@ -63,7 +63,7 @@ module norfork_gate #(
   logic [3:0]         window_segment;
   logic signed [15:0] window [4];
 
-  assign window_segment = line_z[2][13:10];
+  assign window_segment = line_z[1][13:10];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -101,7 +101,7 @@ module norfork_gate #(
   logic signed [17:0] residual;
 
   always_ff @(posedge clk) begin
-    residual <= 18'($signed(line_h[5])) - profile;
+    residual <= 18'($signed(line_h[4])) - profile;
   end
 
   // gate test
@@ -113,7 +113,7 @@ module norfork_gate #(
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= line_valid[6] & within_gate;
+      out_valid <= line_valid[5] & within_gate;
     end
   end
 
@@ -121,9 +121,9 @@ module norfork_gate #(
   logic [13:0] out_z;
 
   always_ff @(posedge clk) begin
-    out_h     <= line_h[6];
-    out_z     <= line_z[6];
-    out_epoch <= line_epoch[6];
+    out_h     <= line_h[5];
+    out_z     <= line_z[5];
+    out_epoch <= line_epoch[5];
   end
 
   assign out_segment = out_z[13:10];

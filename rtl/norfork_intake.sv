@@ -33,8 +33,8 @@ module norfork_intake (
 
   // the flush comes one cycle after the last pixel of the closing beat reaches
   // the bank writer, past the tap (five cycles), back-projection (eight) and
-  // the gate (eight). change it with any latency of these units
-  localparam int FLUSH_CYCLE = 21;
+  // the gate (seven). change it with any latency of these units
+  localparam int FLUSH_CYCLE = 20;
 
   // local reset
   logic rst_local;

@@ -125,9 +125,9 @@ module norfork_fit_lane #(
   end
 
   // slot tags
-  logic [ACC_STAGE:0]                   run_pipe;
-  logic [ACC_STAGE:0]                   first_pipe;
-  logic [ACC_STAGE:0]                   last_pipe;
+  logic [ACC_STAGE+1:0]                 run_pipe;
+  logic [ACC_STAGE-1:0]                 first_pipe;
+  logic [ACC_STAGE+1:0]                 last_pipe;
   logic [WEIGHT_STAGE:0]                live_pipe;
   logic [DATA_STAGE:0]                  half_pipe;
   logic [COEF_STAGE:0][SEG_BITS-1:0]    seg_pipe;
@@ -136,13 +136,13 @@ module norfork_fit_lane #(
     if (rst_q) begin
       run_pipe <= '0;
     end else begin
-      run_pipe <= {run_pipe[ACC_STAGE-1:0], running};
+      run_pipe <= {run_pipe[ACC_STAGE:0], running};
     end
   end
 
   always_ff @(posedge clk) begin
-    first_pipe <= {first_pipe[ACC_STAGE-1:0], slot == 9'd0};
-    last_pipe  <= {last_pipe[ACC_STAGE-1:0], slot_last};
+    first_pipe <= {first_pipe[ACC_STAGE-2:0], slot == 9'd0};
+    last_pipe  <= {last_pipe[ACC_STAGE:0], slot_last};
     live_pipe  <= {live_pipe[WEIGHT_STAGE-1:0], slot_live};
     half_pipe  <= {half_pipe[DATA_STAGE-1:0], slot[0]};
     seg_pipe   <= {seg_pipe[COEF_STAGE-1:0], seg};
@@ -325,7 +325,7 @@ module norfork_fit_lane #(
     );
   end
 
-  assign hold_load  = run_pipe[ACC_STAGE] && last_pipe[ACC_STAGE];
+  assign hold_load  = run_pipe[ACC_STAGE+1] && last_pipe[ACC_STAGE+1];
   assign hold_shift = mw_valid && mw_grant;
 
   for (genvar m = 0; m < MOMENTS; m++) begin : g_moment
@@ -339,9 +339,8 @@ module norfork_fit_lane #(
 
     norfork_moment_acc u_acc (
       .clk          (clk),
-      .run          (run_pipe[ACC_STAGE]),
-      .first        (first_pipe[ACC_STAGE]),
-      .last         (last_pipe[ACC_STAGE]),
+      .first        (first_pipe[ACC_STAGE-1]),
+      .load         (hold_load),
       .product_low  (product_low[m]),
       .product_high (product_high[m]),
       .shift        (hold_shift),

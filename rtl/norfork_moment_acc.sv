@@ -1,8 +1,7 @@
 module norfork_moment_acc (
   input  logic        clk,
-  input  logic        run,
   input  logic        first,
-  input  logic        last,
+  input  logic        load,
   input  logic [47:0] product_low,
   input  logic [47:0] product_high,
   input  logic        shift,
@@ -10,22 +9,28 @@ module norfork_moment_acc (
   output logic [47:0] hold
 );
 
-  logic [47:0] acc;
-  logic [47:0] base;
-  logic [47:0] total;
-
-  // the first slot of a segment starts from zero, so acc needs neither reset nor enable
-  assign base  = first ? 48'd0 : acc;
-  assign total = base + product_low + product_high;
+  // slot tag one cycle ahead, registered here to keep its fanout local
+  logic first_q;
 
   always_ff @(posedge clk) begin
-    acc <= total;
+    first_q <= first;
   end
 
-  // holding word, shifted towards the store port
+  // the first slot of a segment starts from zero, so acc needs neither reset nor enable
+  logic [47:0] acc;
+  logic [47:0] base;
+
+  assign base = first_q ? 48'd0 : acc;
+
   always_ff @(posedge clk) begin
-    if (run && last) begin
-      hold <= total;
+    acc <= base + product_low + product_high;
+  end
+
+  // holding word, loaded from the sum in the cycle after the segment's last
+  // slot and shifted towards the store port
+  always_ff @(posedge clk) begin
+    if (load) begin
+      hold <= acc;
     end else if (shift) begin
       hold <= shift_in;
     end

@@ -291,8 +291,8 @@ module norfork_fit_lane #(
   end
 
   // moment partial products and accumulators
-  logic [MOMENTS-1:0][47:0] product_low;
-  logic [MOMENTS-1:0][47:0] product_high;
+  logic [MOMENTS-1:0][47:0] product_sum;
+  logic [MOMENTS-1:0][47:0] product_carry;
   logic [MOMENTS-1:0][47:0] hold;
   logic                     hold_load;
   logic                     hold_shift;
@@ -303,11 +303,11 @@ module norfork_fit_lane #(
         .B_WIDTH  (15),
         .B_SIGNED (1'b0)
       ) u_mult (
-        .clk      (clk),
-        .in_g     (weighted[i]),
-        .in_b     (basis_pipe[6][j]),
-        .out_low  (product_low[i*(i+1)/2+j]),
-        .out_high (product_high[i*(i+1)/2+j])
+        .clk       (clk),
+        .in_g      (weighted[i]),
+        .in_b      (basis_pipe[6][j]),
+        .out_sum   (product_sum[i*(i+1)/2+j]),
+        .out_carry (product_carry[i*(i+1)/2+j])
       );
     end
   end
@@ -317,11 +317,11 @@ module norfork_fit_lane #(
       .B_WIDTH  (16),
       .B_SIGNED (1'b1)
     ) u_mult (
-      .clk      (clk),
-      .in_g     (weighted[j]),
-      .in_b     (height_pipe[9]),
-      .out_low  (product_low[10+j]),
-      .out_high (product_high[10+j])
+      .clk       (clk),
+      .in_g      (weighted[j]),
+      .in_b      (height_pipe[9]),
+      .out_sum   (product_sum[10+j]),
+      .out_carry (product_carry[10+j])
     );
   end
 
@@ -338,14 +338,14 @@ module norfork_fit_lane #(
     end
 
     norfork_moment_acc u_acc (
-      .clk          (clk),
-      .first        (first_pipe[ACC_STAGE-1]),
-      .load         (hold_load),
-      .product_low  (product_low[m]),
-      .product_high (product_high[m]),
-      .shift        (hold_shift),
-      .shift_in     (shift_in),
-      .hold         (hold[m])
+      .clk           (clk),
+      .first         (first_pipe[ACC_STAGE-1]),
+      .load          (hold_load),
+      .product_sum   (product_sum[m]),
+      .product_carry (product_carry[m]),
+      .shift         (hold_shift),
+      .shift_in      (shift_in),
+      .hold          (hold[m])
     );
   end
 

@@ -2,8 +2,8 @@ module norfork_moment_acc (
   input  logic        clk,
   input  logic        first,
   input  logic        load,
-  input  logic [47:0] product_low,
-  input  logic [47:0] product_high,
+  input  logic [47:0] product_sum,
+  input  logic [47:0] product_carry,
   input  logic        shift,
   input  logic [47:0] shift_in,
   output logic [47:0] hold
@@ -23,7 +23,7 @@ module norfork_moment_acc (
   assign base = first_q ? 48'd0 : acc;
 
   always_ff @(posedge clk) begin
-    acc <= base + product_low + product_high;
+    acc <= base + product_sum + product_carry;
   end
 
   // holding word, loaded from the sum in the cycle after the segment's last

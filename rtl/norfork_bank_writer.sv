@@ -143,17 +143,27 @@ module norfork_bank_writer #(
     end
   end
 
-  // stored samples, two adder stages
-  logic [11:0] quarter_sum [4];
+  // Stored samples, two cycles after the fills. The count follows every
+  // store that changes a fill, and the two delay stages keep the old timing.
+  logic        stored_clear;
+  logic        stored_step;
+  logic [1:0]  clear_delay;
+  logic [1:0]  step_delay;
+
+  assign stored_clear = rst | collect_begin;
+  assign stored_step  = ~flush_upper & (store != '0);
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      quarter_sum[g] <= 12'(fill[4*g]) + 12'(fill[4*g+1]) + 12'(fill[4*g+2]) + 12'(fill[4*g+3]);
-    end
+    clear_delay <= {clear_delay[0], stored_clear};
+    step_delay  <= {step_delay[0], stored_step};
   end
 
   always_ff @(posedge clk) begin
-    stored_total <= 14'(quarter_sum[0]) + 14'(quarter_sum[1]) + 14'(quarter_sum[2]) + 14'(quarter_sum[3]);
+    if (clear_delay[1]) begin
+      stored_total <= 14'd0;
+    end else if (step_delay[1]) begin
+      stored_total <= stored_total + 14'd1;
+    end
   end
 
 endmodule

@@ -250,7 +250,6 @@ module norfork_fit_lane #(
   logic        tukey_cut_q;
   logic [39:0] tukey_product;
   logic [7:0]  tukey_x;
-  logic [7:0]  weight;
 
   always_ff @(posedge clk) begin
     tukey_c_q   <= tukey_c;
@@ -273,20 +272,43 @@ module norfork_fit_lane #(
 
   assign tukey_x = (tukey_product[39:24] != 16'd0) ? 8'hff : tukey_product[23:16];
 
+  // The weight is registered as its radix-4 Booth digits, so that the
+  // weighted basis needs no encoder. Digit 4 is bit 7 and never negative.
+  logic [7:0] weight_next;
+  logic [3:0] weight_negative;
+  logic [3:0] weight_single;
+  logic [3:0] weight_double;
+  logic       weight_top;
+
+  assign weight_next = (live_pipe[WEIGHT_STAGE] && !tukey_cut_q) ? WEIGHT[tukey_x] : 8'd0;
+
   always_ff @(posedge clk) begin
-    if (live_pipe[WEIGHT_STAGE] && !tukey_cut_q) begin
-      weight <= WEIGHT[tukey_x];
-    end else begin
-      weight <= '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] bits;
+      bits = (k == 0) ? {weight_next[1:0], 1'b0} : weight_next[2*k+1-:3];
+      weight_negative[k] <= bits[2];
+      weight_single[k]   <= bits[1] ^ bits[0];
+      weight_double[k]   <= (bits == 3'b100) | (bits == 3'b011);
     end
+    weight_top <= weight_next[7];
   end
 
-  // weighted basis
+  // weighted basis, the sum of the digits' rows modulo 2^23
   logic [3:0][22:0] weighted;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      weighted[j] <= weight * basis_pipe[5][j];
+      logic [22:0] total;
+      total = basis_pipe[5][j] & {15{weight_top}};
+      total = total << 8;
+      for (int k = 0; k < 4; k++) begin
+        logic [15:0] magnitude;
+        magnitude = ({1'b0, basis_pipe[5][j]} & {16{weight_single[k]}})
+                  | ({basis_pipe[5][j], 1'b0} & {16{weight_double[k]}});
+        total = total + ((23'(magnitude) ^ {23{weight_negative[k]}}) << (2 * k))
+                      + (23'(weight_negative[k]) << (2 * k));
+      end
+      weighted[j] <= total;
     end
   end
 

@@ -246,31 +246,64 @@ module norfork_fit_lane #(
   // tukey weight
   logic [15:0] tukey_c_q;
   logic [23:0] tukey_inv_q;
+  logic [25:0] tukey_inv3_q;
   logic        tukey_cut;
   logic        tukey_cut_q;
+
+  always_ff @(posedge clk) begin
+    tukey_c_q    <= tukey_c;
+    tukey_inv_q  <= tukey_inv;
+    tukey_inv3_q <= 26'(tukey_inv) * 26'd3;
+    tukey_cut    <= tukey_a >= tukey_c_q;
+    tukey_cut_q  <= tukey_cut;
+  end
+
+  // a TUKEY_INV as a carry-save pair, one row for each base-4 digit of a,
+  // chosen from the multiples 0 to 3 of TUKEY_INV
+  logic [7:0][39:0] tukey_rows;
+  logic [39:0]      tukey_sum;
+  logic [39:0]      tukey_carry;
+
+  for (genvar k = 0; k < 8; k++) begin : g_tukey_row
+    logic [25:0] multiple;
+
+    always_comb begin
+      case (tukey_a[2*k+1:2*k])
+        2'd1:    multiple = 26'(tukey_inv_q);
+        2'd2:    multiple = {1'b0, tukey_inv_q, 1'b0};
+        2'd3:    multiple = tukey_inv3_q;
+        default: multiple = '0;
+      endcase
+    end
+
+    assign tukey_rows[k] = 40'(multiple) << (2 * k);
+  end
+
+  norfork_carry_save #(
+    .ROWS  (8),
+    .WIDTH (40)
+  ) u_tukey_tree (
+    .in_rows   (tukey_rows),
+    .out_sum   (tukey_sum),
+    .out_carry (tukey_carry)
+  );
+
+  // bit 0 of a carry vector is always 0
+  logic [39:0] tukey_sum_q;
+  logic [39:1] tukey_carry_q;
   logic [39:0] tukey_product;
   logic [7:0]  tukey_x;
 
   always_ff @(posedge clk) begin
-    tukey_c_q   <= tukey_c;
-    tukey_inv_q <= tukey_inv;
-    tukey_cut   <= tukey_a >= tukey_c_q;
-    tukey_cut_q <= tukey_cut;
+    tukey_sum_q   <= tukey_sum;
+    tukey_carry_q <= tukey_carry[39:1];
   end
 
-  logic [27:0] tukey_low;
-  logic [27:0] tukey_high;
+  assign tukey_product = tukey_sum_q + {tukey_carry_q, 1'b0};
 
   always_ff @(posedge clk) begin
-    tukey_low  <= tukey_a * tukey_inv_q[11:0];
-    tukey_high <= tukey_a * tukey_inv_q[23:12];
+    tukey_x <= (tukey_product[39:24] != 16'd0) ? 8'hff : tukey_product[23:16];
   end
-
-  always_ff @(posedge clk) begin
-    tukey_product <= {tukey_high, 12'd0} + 40'(tukey_low);
-  end
-
-  assign tukey_x = (tukey_product[39:24] != 16'd0) ? 8'hff : tukey_product[23:16];
 
   // The weight is registered as its radix-4 Booth digits, so that the
   // weighted basis needs no encoder. Digit 4 is bit 7 and never negative.

@@ -607,7 +607,9 @@ Latency
 
 The lanes take 17 cycles of fill, and the solve takes 1,443 cycles for every
 pass and any data (see the solver's microarchitecture below). The figures at
-two lanes apply to the built block.
+two lanes apply to the built block. In release 2.0 the lanes' fill is
+unchanged, because the basis unit lost one stage and the holding set loads one
+cycle later, and the intake's drain is one cycle shorter.
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +620,9 @@ two lanes apply to the built block.
    * - intake drain after the last road-band sample
      - at most 64
      - at most 64
+   * - intake drain from the close to ``fit_start``
+     - 25
+     - 25
    * - one pass on full banks (8,192 / ``LANES``, 17 of fill, last flush of
        14 x ``LANES`` words)
      - 4,096 + 17 + 28
@@ -637,7 +642,10 @@ two lanes apply to the built block.
 
 The bound runs from the last road-band sample on ``bus_in`` to the last
 profile word accepted with ``prof_ready`` held high. The testbench measures it
-on a frame with all 16 banks full and four passes.
+on a frame with all 16 banks full and four passes. With the release 2.0 lanes
+and intake and the release 1.1 solver, the workload run reports 22,690 cycles
+at two lanes and the four-lane build's workload run (``make latency4``)
+14,610, one cycle less than release 1.1 in both.
 
 Memories
 --------
@@ -797,9 +805,9 @@ directly.
      - m
      - m + 8
    * - gate
-     - 8
+     - 7
      - m
-     - m + 8
+     - m + 7
    * - bank writer
      - 1
      - m
@@ -849,7 +857,7 @@ holds at 256, so a row that lost its ``bus_in_sol`` never matches
 ``BEATS_PER_ROW`` by wrapping.
 
 Samples carry a 3-bit epoch. Restarts are at least four cycles apart and a
-sample needs 21 cycles from its beat to the bank writer, so at most five
+sample needs 20 cycles from its beat to the bank writer, so at most five
 restarts pass one sample, and an old sample never matches the current epoch.
 
 Back-projection
@@ -889,19 +897,41 @@ Gate
 
    * - Stage
      - Work
-   * - 1 to 4
+   * - 1 to 3
      - basis of z[9:2] (``norfork_basis``), in parallel with a delay line of
        the sample
-   * - 4
+   * - 3
      - q of segments s to s + 3 selected from ``coef_q``
-   * - 5
+   * - 4
      - q_j times each half of B_j
-   * - 6
+   * - 5
      - sum of the eight partial products, p = sum >> 15
-   * - 7
+   * - 6
      - r = h - p
-   * - 8
+   * - 7
      - candidate when -``GATE_MM`` <= r <= ``GATE_MM``
+
+Basis unit
+~~~~~~~~~~
+
+``norfork_basis`` forms B_0 to B_3 of U in three stages and serves the gate
+and every lane. It has no divider. N_1 and N_2 are each 3M + 1 for an integer
+M, so B_1 and B_2 are M shifted right by 10. With v and r the quotient and
+remainder of U by 3, k = floor(U^3 / 3) is v (U^2 + rU + r^2), plus 2 when
+r = 2. Then B_3 is k shifted right by 10, and B_0 is
+5592405 - 65536 U + 256 U^2 - k, less 1 when r = 2, shifted right by 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - U^2, v, r and U^2 + rU + r^2
+   * - 2
+     - U^3 and k
+   * - 3
+     - the four sums, shifted by 10
 
 Bank writer
 ~~~~~~~~~~~
@@ -942,16 +972,18 @@ by all banks, because at most one pair completes in a cycle.
 
 The writer keeps k - 1 in place of the previous count P, because P is used for
 nothing else. ``stored_total`` is the sum of the fills, two cycles after them.
+It is kept as a count of the stores that change a fill, cleared by reset,
+start and restart, with these events delayed by two cycles.
 
 Drain and fit
 ~~~~~~~~~~~~~
 
 The flush is timed from the close. With the close decoded in cycle n, the
-last pixel of the closing beat reaches the bank writer in cycle n + 21, the
-flush writes the odd words and loads the strides in cycle n + 22, and the
-words are on the write ports in cycle n + 23. ``fit_active`` rises in cycle
-n + 24, together with ``solver_clk_en``, and ``fit_start`` follows in cycle
-n + 26. ``solver_clk_en`` falls in the third cycle after ``init_done`` or
+last pixel of the closing beat reaches the bank writer in cycle n + 20, the
+flush writes the odd words and loads the strides in cycle n + 21, and the
+words are on the write ports in cycle n + 22. ``fit_active`` rises in cycle
+n + 23, together with ``solver_clk_en``, and ``fit_start`` follows in cycle
+n + 25. ``solver_clk_en`` falls in the third cycle after ``init_done`` or
 ``fit_done``. ``ARMED`` follows ``fit_done`` in the next cycle, so the
 solver must raise it only after the prediction is written.
 
@@ -989,60 +1021,80 @@ lane's segments) is n cycles later in every stage.
    * - 4
      - sample select
      - bank and half chosen, zero when not live: h and U
-   * - 5 to 8
+   * - 5 to 7
      - basis
-     - B_0 to B_3 (the B-spline basis unit, four stages)
-   * - 8
+     - B_0 to B_3 (the basis unit, three stages)
+   * - 7
      - coefficient select
      - q_s to q_(s+3) of the slot's segment
-   * - 9
+   * - 8
      - profile products
      - q_j times the low and high bytes of B_j (eight partial products)
-   * - 10
+   * - 9
      - profile sum
-     - p, the upper 18 bits of the 33-bit sum
-   * - 11
+     - p, bits 30:15 of the 31-bit sum
+   * - 10
      - residual
      - a = \|h - p\|, which is at most 65535 because h and p both lie in
        -32768 to 32767, so the clamp of the Tukey formula never acts
-   * - 12
-     - Tukey partial products
-     - a times the low and high 12 bits of ``TUKEY_INV``, and a >= ``TUKEY_C``
-   * - 13
+   * - 11
      - Tukey product
-     - the 40-bit product
-   * - 14
+     - a times ``TUKEY_INV`` as a carry-save pair, from one row for each
+       base-4 digit of a taken from the multiples 0 to 3 of ``TUKEY_INV``, and
+       a >= ``TUKEY_C``
+   * - 12
+     - Tukey ratio
+     - x = min(255, product / 2^16)
+   * - 13
      - weight
-     - x = min(255, product / 2^16), then w from a 256-entry table of the
-       Tukey formula, 0 when the slot is not live or a >= ``TUKEY_C``
-   * - 15
+     - w from a 256-entry table of the Tukey formula, 0 when the slot is not
+       live or a >= ``TUKEY_C``, registered as its five radix-4 Booth digits
+   * - 14
      - weighted basis
-     - g_j = w B_j
+     - g_j = w B_j, the sum of the digits' rows of B_j
+   * - 15
+     - moment products
+     - for each of the 14 moments, the radix-4 Booth rows of g_i for the
+       digits of B_j (or of h, signed) as a carry-save pair
    * - 16
-     - moment partial products
-     - for each of the 14 moments, g_i times the low byte and the upper bits
-       of B_j (or of h, signed)
-   * - 17
      - accumulators
-     - each sum plus both partial products, modulo 2^48
-   * - 18
+     - each sum plus its product, modulo 2^48
+   * - 17
      - holding set
-     - loaded on the last slot of a segment
+     - loaded from the sums in the cycle after the last slot of a segment
 
 The B_j and h values are delayed in shift registers to the stages that use
-them (B_j from cycle 9 to cycle 16, h from cycle 5 to cycles 11 and 16).
+them (B_j from cycle 8 to cycle 15, h from cycle 5 to cycles 10 and 15).
+``TUKEY_INV`` and 3 x ``TUKEY_INV`` are registered in the lane from the
+configuration.
+
+Moment products
+~~~~~~~~~~~~~~~
+
+A moment multiplier forms one radix-4 Booth row of g (23 bits) for each of the
+eight digits of its multiplier, which is B_j extended with a 0 or h, and
+reduces the rows and the +1 of the negated rows with four rows of 3:2 counters
+to a carry-save pair. Every row has its sign bit inverted, which makes it
+nonnegative and adds 2^24 x 4^k, so the pair sums to the product plus
+2^24 (4^8 - 1) / 3. That sum lies between 0 and 2^39, and the pair is
+registered in 39 and 38 bits (bit 0 of a carry is always 0). One row of
+counters behind the register adds the negative of the offset modulo 2^48.
 
 Accumulators
 ~~~~~~~~~~~~
 
-Each accumulator is a one-cycle loop that adds the two partial products of its
-moment to its own sum, which is a row of full adders followed by one 48-bit
-carry-propagate adder. Leaving the last addition of the product to the loop
-saves a 38-bit adder and its register for each of the 14 moments. The first slot of a segment adds to 0 in place of the
-sum, so the accumulators need neither a reset nor an enable. The last slot
-writes the new sum into the holding word of the same moment. Because every
-segment has at least 14 x ``LANES`` slots, first and last never fall on the
-same slot.
+Each accumulator is a one-cycle loop that adds the carry-save pair of its
+moment's product to its own sum, which is a row of full adders followed by one
+48-bit carry-propagate adder. Leaving the last addition of the product to the
+loop saves a carry-propagate adder and a register for each of the 14
+moments. The
+first slot of a segment adds to 0 in place of the sum, so the accumulators need
+neither a reset nor an enable. Each accumulator registers the first-slot tag
+itself, one cycle after the lane's tag pipeline, so that the clearing gates
+have a local driver. The clearing stays in the loop, because a sum without a
+reset would otherwise keep an unknown start value. In the cycle after the last
+slot of a segment the holding word of each moment loads the sum, which acc
+still holds while it takes the next segment's first slot.
 
 Holding set
 ~~~~~~~~~~~

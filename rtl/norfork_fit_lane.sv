@@ -26,10 +26,10 @@ module norfork_fit_lane #(
   localparam int MOMENTS       = 14;
 
   // tag pipeline depth, counted from the read stage to the accumulators
-  localparam int ACC_STAGE    = 15;
+  localparam int ACC_STAGE    = 14;
   localparam int DATA_STAGE   = 2;
-  localparam int COEF_STAGE   = 6;
-  localparam int WEIGHT_STAGE = 12;
+  localparam int COEF_STAGE   = 5;
+  localparam int WEIGHT_STAGE = 11;
 
   function automatic logic [8:0] last_slot(input logic [9:0] count);
     logic [9:0] slots;
@@ -125,9 +125,9 @@ module norfork_fit_lane #(
   end
 
   // slot tags
-  logic [ACC_STAGE:0]                   run_pipe;
-  logic [ACC_STAGE:0]                   first_pipe;
-  logic [ACC_STAGE:0]                   last_pipe;
+  logic [ACC_STAGE+1:0]                 run_pipe;
+  logic [ACC_STAGE-1:0]                 first_pipe;
+  logic [ACC_STAGE+1:0]                 last_pipe;
   logic [WEIGHT_STAGE:0]                live_pipe;
   logic [DATA_STAGE:0]                  half_pipe;
   logic [COEF_STAGE:0][SEG_BITS-1:0]    seg_pipe;
@@ -136,13 +136,13 @@ module norfork_fit_lane #(
     if (rst_q) begin
       run_pipe <= '0;
     end else begin
-      run_pipe <= {run_pipe[ACC_STAGE-1:0], running};
+      run_pipe <= {run_pipe[ACC_STAGE:0], running};
     end
   end
 
   always_ff @(posedge clk) begin
-    first_pipe <= {first_pipe[ACC_STAGE-1:0], slot == 9'd0};
-    last_pipe  <= {last_pipe[ACC_STAGE-1:0], slot_last};
+    first_pipe <= {first_pipe[ACC_STAGE-2:0], slot == 9'd0};
+    last_pipe  <= {last_pipe[ACC_STAGE:0], slot_last};
     live_pipe  <= {live_pipe[WEIGHT_STAGE-1:0], slot_live};
     half_pipe  <= {half_pipe[DATA_STAGE-1:0], slot[0]};
     seg_pipe   <= {seg_pipe[COEF_STAGE-1:0], seg};
@@ -186,10 +186,10 @@ module norfork_fit_lane #(
     basis_pipe <= {basis_pipe[5:0], basis};
   end
 
-  logic [10:0][15:0] height_pipe;
+  logic [9:0][15:0] height_pipe;
 
   always_ff @(posedge clk) begin
-    height_pipe <= {height_pipe[9:0], sample_h};
+    height_pipe <= {height_pipe[8:0], sample_h};
   end
 
   // coefficients of the segment
@@ -236,8 +236,8 @@ module norfork_fit_lane #(
   logic signed [16:0] residual_neg;
   logic [15:0]        tukey_a;
 
-  assign residual     = 17'($signed(height_pipe[5])) - 17'($signed(profile));
-  assign residual_neg = 17'($signed(profile)) - 17'($signed(height_pipe[5]));
+  assign residual     = 17'($signed(height_pipe[4])) - 17'($signed(profile));
+  assign residual_neg = 17'($signed(profile)) - 17'($signed(height_pipe[4]));
 
   always_ff @(posedge clk) begin
     tukey_a <= residual[16] ? residual_neg[15:0] : residual[15:0];
@@ -246,53 +246,108 @@ module norfork_fit_lane #(
   // tukey weight
   logic [15:0] tukey_c_q;
   logic [23:0] tukey_inv_q;
+  logic [25:0] tukey_inv3_q;
   logic        tukey_cut;
   logic        tukey_cut_q;
+
+  always_ff @(posedge clk) begin
+    tukey_c_q    <= tukey_c;
+    tukey_inv_q  <= tukey_inv;
+    tukey_inv3_q <= 26'(tukey_inv) * 26'd3;
+    tukey_cut    <= tukey_a >= tukey_c_q;
+    tukey_cut_q  <= tukey_cut;
+  end
+
+  // a TUKEY_INV as a carry-save pair, one row for each base-4 digit of a,
+  // chosen from the multiples 0 to 3 of TUKEY_INV
+  logic [7:0][39:0] tukey_rows;
+  logic [39:0]      tukey_sum;
+  logic [39:0]      tukey_carry;
+
+  for (genvar k = 0; k < 8; k++) begin : g_tukey_row
+    logic [25:0] multiple;
+
+    always_comb begin
+      case (tukey_a[2*k+1:2*k])
+        2'd1:    multiple = 26'(tukey_inv_q);
+        2'd2:    multiple = {1'b0, tukey_inv_q, 1'b0};
+        2'd3:    multiple = tukey_inv3_q;
+        default: multiple = '0;
+      endcase
+    end
+
+    assign tukey_rows[k] = 40'(multiple) << (2 * k);
+  end
+
+  norfork_carry_save #(
+    .ROWS  (8),
+    .WIDTH (40)
+  ) u_tukey_tree (
+    .in_rows   (tukey_rows),
+    .out_sum   (tukey_sum),
+    .out_carry (tukey_carry)
+  );
+
+  // bit 0 of a carry vector is always 0
+  logic [39:0] tukey_sum_q;
+  logic [39:1] tukey_carry_q;
   logic [39:0] tukey_product;
   logic [7:0]  tukey_x;
-  logic [7:0]  weight;
 
   always_ff @(posedge clk) begin
-    tukey_c_q   <= tukey_c;
-    tukey_inv_q <= tukey_inv;
-    tukey_cut   <= tukey_a >= tukey_c_q;
-    tukey_cut_q <= tukey_cut;
+    tukey_sum_q   <= tukey_sum;
+    tukey_carry_q <= tukey_carry[39:1];
   end
 
-  logic [27:0] tukey_low;
-  logic [27:0] tukey_high;
+  assign tukey_product = tukey_sum_q + {tukey_carry_q, 1'b0};
 
   always_ff @(posedge clk) begin
-    tukey_low  <= tukey_a * tukey_inv_q[11:0];
-    tukey_high <= tukey_a * tukey_inv_q[23:12];
+    tukey_x <= (tukey_product[39:24] != 16'd0) ? 8'hff : tukey_product[23:16];
   end
 
-  always_ff @(posedge clk) begin
-    tukey_product <= {tukey_high, 12'd0} + 40'(tukey_low);
-  end
+  // The weight is registered as its radix-4 Booth digits, so that the
+  // weighted basis needs no encoder. Digit 4 is bit 7 and never negative.
+  logic [7:0] weight_next;
+  logic [3:0] weight_negative;
+  logic [3:0] weight_single;
+  logic [3:0] weight_double;
+  logic       weight_top;
 
-  assign tukey_x = (tukey_product[39:24] != 16'd0) ? 8'hff : tukey_product[23:16];
+  assign weight_next = (live_pipe[WEIGHT_STAGE] && !tukey_cut_q) ? WEIGHT[tukey_x] : 8'd0;
 
   always_ff @(posedge clk) begin
-    if (live_pipe[WEIGHT_STAGE] && !tukey_cut_q) begin
-      weight <= WEIGHT[tukey_x];
-    end else begin
-      weight <= '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] bits;
+      bits = (k == 0) ? {weight_next[1:0], 1'b0} : weight_next[2*k+1-:3];
+      weight_negative[k] <= bits[2];
+      weight_single[k]   <= bits[1] ^ bits[0];
+      weight_double[k]   <= (bits == 3'b100) | (bits == 3'b011);
     end
+    weight_top <= weight_next[7];
   end
 
-  // weighted basis
+  // weighted basis, the sum of the digits' rows modulo 2^23
   logic [3:0][22:0] weighted;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      weighted[j] <= weight * basis_pipe[5][j];
+      logic [22:0] total;
+      total = basis_pipe[5][j] & {15{weight_top}};
+      total = total << 8;
+      for (int k = 0; k < 4; k++) begin
+        logic [15:0] magnitude;
+        magnitude = ({1'b0, basis_pipe[5][j]} & {16{weight_single[k]}})
+                  | ({basis_pipe[5][j], 1'b0} & {16{weight_double[k]}});
+        total = total + ((23'(magnitude) ^ {23{weight_negative[k]}}) << (2 * k))
+                      + (23'(weight_negative[k]) << (2 * k));
+      end
+      weighted[j] <= total;
     end
   end
 
   // moment partial products and accumulators
-  logic [MOMENTS-1:0][47:0] product_low;
-  logic [MOMENTS-1:0][47:0] product_high;
+  logic [MOMENTS-1:0][47:0] product_sum;
+  logic [MOMENTS-1:0][47:0] product_carry;
   logic [MOMENTS-1:0][47:0] hold;
   logic                     hold_load;
   logic                     hold_shift;
@@ -303,11 +358,11 @@ module norfork_fit_lane #(
         .B_WIDTH  (15),
         .B_SIGNED (1'b0)
       ) u_mult (
-        .clk      (clk),
-        .in_g     (weighted[i]),
-        .in_b     (basis_pipe[6][j]),
-        .out_low  (product_low[i*(i+1)/2+j]),
-        .out_high (product_high[i*(i+1)/2+j])
+        .clk       (clk),
+        .in_g      (weighted[i]),
+        .in_b      (basis_pipe[6][j]),
+        .out_sum   (product_sum[i*(i+1)/2+j]),
+        .out_carry (product_carry[i*(i+1)/2+j])
       );
     end
   end
@@ -317,15 +372,15 @@ module norfork_fit_lane #(
       .B_WIDTH  (16),
       .B_SIGNED (1'b1)
     ) u_mult (
-      .clk      (clk),
-      .in_g     (weighted[j]),
-      .in_b     (height_pipe[10]),
-      .out_low  (product_low[10+j]),
-      .out_high (product_high[10+j])
+      .clk       (clk),
+      .in_g      (weighted[j]),
+      .in_b      (height_pipe[9]),
+      .out_sum   (product_sum[10+j]),
+      .out_carry (product_carry[10+j])
     );
   end
 
-  assign hold_load  = run_pipe[ACC_STAGE] && last_pipe[ACC_STAGE];
+  assign hold_load  = run_pipe[ACC_STAGE+1] && last_pipe[ACC_STAGE+1];
   assign hold_shift = mw_valid && mw_grant;
 
   for (genvar m = 0; m < MOMENTS; m++) begin : g_moment
@@ -338,15 +393,14 @@ module norfork_fit_lane #(
     end
 
     norfork_moment_acc u_acc (
-      .clk          (clk),
-      .run          (run_pipe[ACC_STAGE]),
-      .first        (first_pipe[ACC_STAGE]),
-      .last         (last_pipe[ACC_STAGE]),
-      .product_low  (product_low[m]),
-      .product_high (product_high[m]),
-      .shift        (hold_shift),
-      .shift_in     (shift_in),
-      .hold         (hold[m])
+      .clk           (clk),
+      .first         (first_pipe[ACC_STAGE-1]),
+      .load          (hold_load),
+      .product_sum   (product_sum[m]),
+      .product_carry (product_carry[m]),
+      .shift         (hold_shift),
+      .shift_in      (shift_in),
+      .hold          (hold[m])
     );
   end
 

@@ -9,7 +9,7 @@ threads=$3
 
 solver=(rtl/norfork_solver.sv rtl/norfork_solver_assembly.sv rtl/norfork_solver_program.sv
   rtl/norfork_fp_add.sv rtl/norfork_fp_from_int.sv rtl/norfork_fp_ge.sv rtl/norfork_fp_mul.sv
-  rtl/norfork_fp_recip.sv rtl/norfork_fp_to_int.sv rtl/norfork_sram_128x64.sv)
+  rtl/norfork_fp_recip.sv rtl/norfork_fp_to_int.sv rtl/norfork_sram_128x64.sv rtl/norfork_clock_gate.sv)
 
 case $mutant in
   asm_port)

@@ -662,21 +662,23 @@ cycle later, and the intake's drain is one cycle shorter.
      - 1,456 (bound 3,500)
      - 1,456 (bound 3,500)
    * - four passes and solves
-     - 22,336
-     - 14,256
+     - 22,388
+     - 14,308
    * - profile packet
      - 21
      - 21
    * - total against the bound
-     - 22,421 of 31,200
-     - 14,341 of 23,000
+     - 22,473 of 31,200
+     - 14,393 of 23,000
 
 The bound runs from the last road-band sample on ``bus_in`` to the last
 profile word accepted with ``prof_ready`` held high. The testbench measures it
-on a frame with all 16 banks full and four passes. With the release 2.0 lanes
-and intake and the release 1.1 solver, the workload run reports 22,690 cycles
-at two lanes and the four-lane build's workload run (``make latency4``)
-14,610, one cycle less than release 1.1 in both.
+on a frame with all 16 banks full and four passes. In release 2.0 the
+workload run reports 22,742 cycles at two lanes and the four-lane build's
+workload run (``make latency4``) 14,662, against 22,691 and 14,611 in
+release 1.1: the solve's 13 added cycles, four times, less one cycle of the
+intake's drain. The table's sums are upper bounds and lie above these
+figures.
 
 Memories
 --------

@@ -1,6 +1,7 @@
 # New cells join no group. A buffer or delay cell whose other pins all meet
-# one row of the bus pipeline (or bus ports) joins that row's group, and any
-# other cell left in the column goes to its nearer side before legalization.
+# one row of the bus pipeline (or bus ports) joins that row's group, as does
+# a clock leaf that drives one row's registers alone, and any other cell left
+# in the column goes to its nearer side before legalization.
 proc bus_group {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL" && [string match bus_* [$group getName]]} {
@@ -31,6 +32,34 @@ proc fence_bus_column {} {
       if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
         continue
       }
+
+      # A clock leaf that drives registers of one row alone joins that row,
+      # because the SRAMs flank the column's north and south bands and leave
+      # no room beside them for it.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        set load_groups {}
+        set other 0
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] eq $inst} {
+            continue
+          }
+          set group [bus_group [$iterm getInst]]
+          if {$group eq "NULL"} {
+            set other 1
+          } else {
+            lappend load_groups $group
+          }
+        }
+        set load_groups [lsort -unique $load_groups]
+        if {!$other && [llength $load_groups] == 1} {
+          [lindex $load_groups 0] addInst $inst
+          incr joined
+          set changed 1
+          continue
+        }
+      }
+
       set groups {}
       set foreign 0
       foreach iterm [$inst getITerms] {

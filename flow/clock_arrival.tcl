@@ -444,6 +444,117 @@ proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
   return [expr {$best_delay ne $original_delay || $best_leaf ne $original_leaf}]
 }
 
+# The tree builder can leave the leaf of a few bus registers well outside the
+# column, 30 um from them on run 022, where no size brings them to the mean.
+# Every leaf that drives port registers alone is moved among them before the
+# balancing, and the column's fence then puts it at the nearer edge.
+proc gather_port_leaves {clock} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach name [port_registers] {
+    dict set ports [string range $name 0 end-4] 1
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {[llength $sinks] == 0 || [lsearch -exact -not [lmap sink $sinks {dict exists $ports [string map {\\ {}} [$sink getName]]}] 1] >= 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [$inst getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 10 * [$block getDbUnitsPerMicron]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "gather_port_leaves: $clock: $moved leaves moved to their port registers"
+}
+
+# A leaf whose port registers are late at every size is fed from one or two
+# levels higher up its branch, whichever comes closest to the mean.
+proc lift_port_leaf {leaf pins clock means sizes tolerance gap} {
+  set input [$leaf findITerm A]
+  set original [$input getNet]
+  set original_size [[$leaf getMaster] getName]
+  set best_gap $gap
+  set best_feed $original
+  set best_size $original_size
+  set feed $original
+  for {set level 1} {$level <= 2} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    lassign [size_leaf $leaf $pins $clock $means $sizes $tolerance] trial_gap
+    if {$trial_gap < $best_gap - 0.5} {
+      set best_gap $trial_gap
+      set best_feed $feed
+      set best_size [[$leaf getMaster] getName]
+    }
+  }
+  $input disconnect
+  $input connect $best_feed
+  $leaf swapMaster [[ord::get_db] findMaster $best_size]
+  if {$best_feed ne $original} {
+    puts [format "lift_port_leaf: %s fed from %s, %.1f to %.1f ps from the mean" [$leaf getName] \
+      [$best_feed getName] $gap $best_gap]
+    return 1
+  }
+  return 0
+}
+
+# The tree builder may cluster port registers with other registers on a leaf
+# that stands outside the bus column, far from them, so that they are late at
+# every size of the leaf. Such port registers move to a leaf of their own,
+# fed from the same net and placed among them, which legalization then puts
+# at the column's nearer edge.
+proc split_port_leaf {leaf pins clock means sizes tolerance} {
+  set block [ord::get_db_block]
+  set feed [[$leaf findITerm A] getNet]
+  set name [$leaf getName]_ports
+  set twin [odb::dbInst_create $block [$leaf getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $feed
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 end-4]]
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $twin_net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $twin setPlacementStatus PLACED
+  lassign [size_leaf $twin $pins $clock $means $sizes $tolerance] gap
+  puts [format "split_port_leaf: %d port registers of %s moved to %s, %.1f ps from the mean" \
+    [llength $pins] [$leaf getName] $name $gap]
+  return 1
+}
+
 proc balance_pass {clock scenes sizes tolerance} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -479,6 +590,14 @@ proc balance_pass {clock scenes sizes tolerance} {
     set feed_driver [[$feed getFirstOutput] getInst]
     if {$gap > $tolerance && [string match *_delay [$feed_driver getName]]} {
       incr changed [resize_delay $feed_driver $leaf $pins $clock $means $sizes $tolerance $gap]
+      continue
+    }
+    if {$gap > $::port_row_limit && $mean > 0 && [llength [[[$leaf findITerm Y] getNet] getITerms]] > [llength $pins] + 1} {
+      incr changed [split_port_leaf $leaf $pins $clock $means $sizes $tolerance]
+      continue
+    }
+    if {$gap > $tolerance && $mean > 0} {
+      incr changed [lift_port_leaf $leaf $pins $clock $means $sizes $tolerance $gap]
       continue
     }
     if {$gap <= $tolerance || $mean >= 0} {

@@ -219,6 +219,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # port registers to the mean arrival
+gather_port_leaves clk
+fence_bus_column
+detailed_placement
+estimate_parasitics -placement
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
 limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
 detailed_placement

@@ -32,6 +32,11 @@ foreach line [split $annotation "\n"] {
     error "check_clock_tree: unannotated driver $driver not found"
   }
   if {[llength [get_property $pin clocks]]} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      puts "clock_tree: note: clock net at $driver drives no pin and has no parasitics"
+      continue
+    }
     error "check_clock_tree: clock net at $driver has no parasitics in $parasitics"
   }
 }

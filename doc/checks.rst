@@ -457,114 +457,59 @@ Each bad input below is a copy of the views with one change, checked with
        70 ps earlier, as if the south row were clocked that much earlier
      - ``clk`` hold -13.3 ps at ``bus_in_data[186]``, fail
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is the 1.0 layout with a clock gate in front of each SRAM, made by
-the ECO stage ``flow/gate_eco.tcl`` from the routed 1.0 database. Its RTL is
-the 1.0 RTL with the patch of ``eco/`` applied to a copy in
-``build/gate_eco/rtl``. The ECO database is held to the same checks as 1.0,
-under targets of its own, with work files in ``build/checks_eco``.
+Release 2.0 is held to the same checks on its own layout, with these
+additions and changes. Release 1.1's targets of its ECO database (``eco_*``)
+stay in the history of commit a0c6804.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Holds the design to
-     - Reads
-   * - ``make eco_equiv``
-     - the ECO netlist computes the same outputs as the patched RTL, under
-       the conditions of ``make equiv``; the proof takes its guidance from
-       the synthesis of the patched RTL
-     - patched RTL, netlist written from the ECO stage's database
-   * - ``make eco_bus_flops``, ``make eco_slvt``
-     - the rules of ``bus_flops`` and ``slvt``
-     - synthesized patched netlist, ECO netlist, final ECO DEF
-   * - ``make eco_scan``
-     - the rules of ``scan_shift`` and ``scan_capture``, with the chains of
-       1.0, which the ECO keeps
-     - final ECO netlist, 1.0 stitching log and chain file
-   * - ``make eco_clock_tree``
-     - the rules of ``clock_tree``, with the 18 SRAM clock pins behind their
-       gates
-     - final ECO database and its SPEF
-   * - ``make eco_reset_x``
-     - the rules of ``reset_x``
-     - patched RTL and ECO netlist
-   * - ``make eco_bench``
-     - every run of the 1.0 bench passes on the patched RTL with the bound
-       checkers and the SRAM clock checker (``tb/README.rst``)
-     - patched RTL
-   * - ``make eco_bench_gates``
-     - the runs ``workload``, ``clk_reset`` and ``bus`` pass on the ECO
-       netlist with the same checkers
-     - final ECO netlist, written without taps
-   * - ``make eco_gate_check_bad``
-     - the SRAM clock checker fails on each of six broken copies, a gate held
-       open among them
-     - patched RTL, edited copies
-   * - ``make eco_views_check``, ``make eco_seam_check``
-     - the rules of ``views_check`` and ``seam_check``
-     - views written from the final ECO database in ``build/views_eco``
-   * - ``make eco_lef_pins``
-     - every pin of the 1.1 abstract has the name, direction, use and port
-       shapes of the 1.0 abstract, and the comparison fails on a copy with
-       one pin shape moved
-     - LEF of 1.0 and of 1.1 (``scripts/compare_lef_pins.py``)
-   * - ``make eco_handoff``
-     - the hand-off of ``make handoff``, from the ECO database, with the
-       handed-off netlist proved equal to the patched RTL
-     - final ECO database, views, SPEF, GDS
+   * - ``make clock_tree``
+     - also every bus, ring and profile port row within 10 ps of its clock's
+       mean arrival at SS and FF (``CLOCK_PORT_ROW_LIMIT``), midway between
+       early and late arrival
+   * - ``make check``, ``make check_route``
+     - utilization at most 65% of the core, placed and routed, the area
+       budget of release 2.0
+   * - ``make bench``
+     - every bench run of the design description at 757.57 ps with the
+       assertion, SRAM clock and solver checkers bound; a run passes only
+       with exit status 0, ``BENCH PASS``, no ``ERROR`` or ``FATAL`` line and
+       each checker's summary line, so a checker's end-of-run error fails it
+       whatever the exit status
+   * - ``make bench_gates``
+     - the runs ``workload``, ``clk_reset``, ``bus`` and ``backpressure`` on
+       the routed netlist with the SRAM clock checker, by the same rule
+   * - ``make gate_check_bad``
+     - the SRAM clock checker fails on eight bad inputs: five one-line RTL
+       edits, the ungated macro clock of release 1.0, a checker bound to 17
+       macros and a checker that judges no cycle; for the last two the pass
+       rule of ``make bench`` is shown to reject the log with the exit
+       status taken as 0
+   * - ``make solver_check_bad``
+     - the solver checker fails on a reciprocal written without waiting for
+       a free cycle, on a multiplier one cycle early, and on a solve limit
+       of 1,000 cycles
+   * - ``make lef_pins``
+     - the abstract's pins equal the pin record of release 1.0
+       (``runs/release_1_0_pins.json``, written by ``scripts/compare_lef_pins.py
+       --write-record`` from the release 1.0 abstract that run 019 rebuilt),
+       and a copy with one pin shape moved fails
 
-Gate simulation of the ECO netlist needs models of the ICG sizes that the
-stage places. They are made at build time from the model of the size in the
-RTL (``tb/cells/``), renamed, since the cell models from Liberty leave clock
-gates out.
-
-The comparison of the abstracts was seen to fail, before it joined the
-target, on a copy of the 1.0 LEF with one ``bus_in_data[5]`` shape moved by
-52 nm and on one with that pin removed.
-
-The results below are from the ``make signoff`` of run 019, on the layouts
-rebuilt from a clean checkout of commit 08ab24c. The abstracts were compared
-on the same build after commit 3284072, which makes the target build the 1.0
-LEF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``eco_equiv``
-     - equivalent, 38 s
-   * - ``eco_bus_flops``
-     - 280 bits, no failing bit, on both netlists
-   * - ``eco_slvt``
-     - 12.91% of 105,706 cells
-   * - ``eco_scan``
-     - 16 chains shifted (1,119 shifts) and 16,684 cells captured, no
-       mismatch
-   * - ``eco_clock_tree``
-     - ``clk`` skew 48.8 ps at SS and 33.1 ps at FF with the SRAM pins,
-       insertion at most 277.3 ps, port rows -1.3 to +8.9 ps at SS
-   * - ``eco_reset_x``
-     - 4,788 ``clk`` and 800 ``ring_clk`` samples, none unknown, on the
-       patched RTL and the ECO netlist
-   * - ``eco_bench``, ``eco_bench_gates``
-     - ten runs on the patched RTL and three on the ECO netlist, each with
-       66,749 SRAM clock rises in the workload run
-   * - ``eco_gate_check_bad``
-     - all six bad inputs caught with their messages
-   * - ``eco_views_check``, ``eco_seam_check``
-     - views within 1.64 ps of the macro at every corner; seam ``clk`` hold
-       +66.8 ps at FF with 8 ps of skew
-   * - ``eco_lef_pins``
-     - 654 pins and 724 port shapes equal to 1.0; the moved shape caught
+The results of release 2.0 are those of run 023 (``make signoff`` on a
+clean checkout of commit b12dff1), given in the README and in
+``runs/023-release-2-0-signoff.rst``.
 
 Results
 -------
 
-The results below are from runs on the synthesized netlist and the placement
+The results in this section are those of release 1.0. The results below are
+from runs on the synthesized netlist and the placement
 built on 22 December 2026 from the working tree after commit 50713a5.
 
 .. list-table::

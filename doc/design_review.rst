@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and a second set of cases was worked through the plan later. The plan of
 release 1.1 (the architecture, section Release 1.1) was reviewed in one more
-round, which gave G1 and G2. Each finding below names the failing case, its
+round, which gave G1 and G2, and the plan of release 2.0 (the architecture,
+section Release 2.0) in another, which gave S1 to S4. Each finding below names the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 or flow check that covers it. Bench runs
 are named as in the testbench description (``tb/README.rst``).
@@ -185,6 +186,58 @@ are named as in the testbench description (``tb/README.rst``).
        in the first cycle after it. Closed in run 019: ``make eco_reset_x``
        passed on the patched RTL and the ECO netlist, and the checker passed
        across every reset of the ``clk_reset`` and ``ring_reset`` runs.
+   * - S1
+     - At about 615 ps of logic a binary32 unit needs five stages. If the
+       multiplier, adder and loads went to a write latency of five while the
+       reciprocal and the conversion kept four, a multiply and a reciprocal
+       issued a cycle apart would both write the register file's one port in
+       the same cycle, and one result would be lost.
+     - serious
+     - The multiplier, adder and both loads keep one common write latency of
+       four through one tag pipeline; their stages were rebalanced instead of
+       deepened. The reciprocal holds its result and its destination's busy
+       bit until a cycle that the tags leave free. The integer conversion
+       writes ``coef_q`` and the moment conversion its own registers, never
+       the port.
+     - ``tb/norfork_solver_checks.sv`` in every RTL run of ``make bench`` and
+       in the sign-off command's extra bench: at most one writer a cycle,
+       every result written four cycles after issue to its register, each
+       reciprocal written once. Seen to fail on a reciprocal written without
+       waiting and on a multiplier one cycle early (``make
+       solver_check_bad``). The bench's bit-exact profile comparison.
+   * - S2
+     - Release 1.1 already used 63.7% of the locked outline, and added stages
+       had no bound but routing overflow.
+     - serious
+     - An area budget of routed utilization at most 65%. Paths were closed by
+       restructuring before adding stages, and each change counts its flops.
+     - the floorplan check (``make check``, ``make check_route``), which now
+       holds placed and routed utilization to 65%. Closed in run 023:
+       62.93% placed and 64.09% routed, with 265 scan flops added in all
+       (runs 022 and 023).
+   * - S3
+     - Deeper multipliers and a longer intake drain would give a solve of
+       about 3,600 cycles, past the requirements' 3,500, and a four-lane
+       latency past 23,000.
+     - minor
+     - The solve is a checked figure, and the cycle table gives the 2.0 fill,
+       drain and solve at both lane counts.
+     - ``FIGURE solve_cycles`` of the solver checker in every bench run, with
+       an error past 3,500 (seen to fail with the limit at 1,000): 1,456
+       cycles in every solve. Closed: the workload run gives 22,742 cycles of
+       profile latency at two lanes and ``make latency4`` 14,662 at four.
+   * - S4
+     - With ``prof_ready`` held low across a profile, which later profile
+       finds the emitter busy and is dropped depends on the cycle counts, so
+       "the same outputs for the same inputs" cannot hold under back-pressure
+       across releases.
+     - minor
+     - Every profile that is sent is the same bit for bit. Which profiles are
+       dropped under back-pressure may differ, and comparisons between
+       releases hold ``prof_ready`` high.
+     - bench run ``backpressure`` on the 2.0 RTL (``make bench``) and on the
+       routed netlist (``make bench_gates``). Closed in run 023: both pass,
+       and no failure came from the changed latency.
 
 The four-lane build's workload run (``make latency4`` on commit 3636e93) gave
 a profile latency of 14,611 cycles against the specification's 23,000. The seam check of run 017 met ``clk`` hold at FF by

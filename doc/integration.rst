@@ -163,9 +163,9 @@ instance to the north flop row of the next without logic. The SoC's tree must
 bring each clock to the clock pins of two abutted instances within 8 ps of
 each other, at every corner. This is the skew that the seam check assumes.
 It adds the skew to the clock uncertainty for setup and for hold, so it
-counts whichever instance is clocked later. On the views of release 1.1
-(run 019) the tightest seam path is hold of ``clk`` at FF, with +66.8 ps of
-slack at this skew (+64.8 ps on those of run 017). That margin belongs to the check's result and does not widen the 8 ps
+counts whichever instance is clocked later. On the views of release 2.0
+(run 023) the tightest seam path is hold of ``clk`` at FF, with +61.1 ps of
+slack at this skew (+66.8 ps on those of release 1.1, run 019). That margin belongs to the check's result and does not widen the 8 ps
 that the SoC must meet.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and may be driven per instance.
@@ -252,20 +252,21 @@ carry no signals of the block.
 
 With ideal supplies on the 36 M9 pin shapes of each rail, the block's static
 drop at SS was 1.23% on VDD and 1.40% on VSS in run 017 (release 1.0), at
-116.2 mW. Release 1.1 draws 61.6 mW on the same workload and drops less
-(README). The SoC's grid and bumps may still drop at most 1.6% of the supply
+116.2 mW. Release 2.0 draws 63.4 mW on the same workload at 1.32 GHz and
+drops 1.72% on VDD and 1.87% on VSS (run 023). The SoC's grid and bumps may still drop at most 1.6% of the supply
 up to the M9 straps on either rail, to keep the specification's 3% in all
 with release 1.0 too.
 
 Hand-off
 --------
 
-``make eco_handoff`` collects the views of release 1.1, built from the ECO
-database, in ``build/handoff_1_1``, and ``make handoff`` those of release 1.0
-in ``build/handoff``, each with the checksums of every file in
-``norfork_rpt.md5``. All of them are built from the checkout and none is
-committed. The pins, outline and grid of the two releases are the same, so
-an SoC floorplan made with the 1.0 abstract holds for 1.1.
+``make handoff`` collects the views of release 2.0, built from its final
+database, in ``build/handoff``, with the checksums of every file in
+``norfork_rpt.md5``. They are built from the checkout and none is
+committed. The pins, outline and grid are those of release 1.0 (``make
+lef_pins``), so an SoC floorplan made with an earlier abstract holds. The
+clock latency table above is that of release 1.1; the release 2.0 views
+carry their own figures.
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +291,8 @@ an SoC floorplan made with the 1.0 abstract holds for 1.1.
    * - ``norfork_rpt_registers.json``, ``norfork_rpt_registers.h``
      - ring register map, as a JSON document and as C definitions
 
-The netlist is the one written from the ECO stage (for release 1.1, the SRAM
-clock gate stage), which the equivalence check proves against the RTL of its
-release. The final stage adds only filler cells, which its netlist
+The netlist is the one written from the ECO stage, which the equivalence
+check proves against the RTL. The final stage adds only filler cells, which its netlist
 leaves out, and tap cells, which have no pins, so the final netlist less its
 tap cells must equal the delivered one line for line, and the hand-off stops
 otherwise.

@@ -19,15 +19,18 @@ then the routed standard-cell area, without taps, fill and macros.
 The pictures ``norfork_rpt_placed.png`` and ``norfork_rpt_routed.png`` are
 drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
 placed layout of run 012 and the routed layout of run 017, and
-``norfork_rpt_routed_1_1.png`` by ``make eco_image`` from the release 1.1
-layout of run 019, each scaled to 540 pixels wide.
+``norfork_rpt_routed_1_1.png`` by the make target of release 1.1 from its
+layout of run 019, and ``norfork_rpt_routed_2_0.png`` by ``make route_image``
+from the release 2.0 layout of run 023, each scaled to 540 pixels wide.
 
-From run 018 on, the rows are the release 1.1 ECO on the routed database of
-run 017, read the same way. Area then includes the gates and the hold
-buffers of the ECO.
+Runs 018 and 019 are the release 1.1 ECO on the routed database of run 017,
+read the same way. Area then includes the gates and the hold buffers of the
+ECO. From run 020 on, the rows are release 2.0 at 757.57 ps, read as from
+run 006 on, with the flow's setup and hold after the ECO stage.
 
-``release_1_0.md5`` holds the checksum of the routed netlist of release 1.0,
-which ``make release_1_0_check`` compares with a rebuild.
+``release_1_0.md5`` holds the checksum of the routed netlist of release 1.0
+(run 017), and ``release_1_0_pins.json`` the pins of its abstract, which
+``make lef_pins`` compares with the abstract of a build.
 The sign-off command's figures of its whole runs are kept in
 ``runs/signoff.csv`` (written by ``signoff run --record``).
 
@@ -205,3 +208,21 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 16,013
+   * - 020 trial at 1.32 GHz
+     - 2
+     - GDS
+     - +27.8
+     - 0
+     - +7.6
+     - not kept
+     - 0
+     - 16,322
+   * - 023 release 2.0 sign-off
+     - 2
+     - GDS
+     - +25.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 16,202

@@ -199,10 +199,10 @@ LAYOUT_CHECKS_ONLY := lock,design,bench,slack,routing,placement,macros,grid,powe
 
 ci: cases registers
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) function bench gate_check_bad > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
+	@$(MAKE) function bench gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
 	$(MAKE) layout early; layout=$$?; \
 	wait $$function; function=$$?; \
-	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^gate_check_bad" $(SIGNOFF_OUT)/function.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^gate_check_bad|^fp_ge" $(SIGNOFF_OUT)/function.log; \
 	test $$layout -eq 0 && test $$function -eq 0
 	@$(MAKE) equiv EQUIV_STAGE=eco CHECK_THREADS=4 > $(SIGNOFF_OUT)/equiv.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS_ONLY) -j 4 --out $(SIGNOFF_OUT)/layout; layout=$$?; \
@@ -223,7 +223,7 @@ signoff: layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree check_route
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) bench bench_gates gate_check_bad
+	$(MAKE) bench bench_gates gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
 	$(MAKE) views_check seam_check lef_pins mutant_proofs
 	$(MAKE) handoff
 

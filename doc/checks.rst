@@ -505,6 +505,148 @@ The results of release 2.0 are those of run 023 (``make signoff`` on a
 clean checkout of commit b12dff1), given in the README and in
 ``runs/023-release-2-0-signoff.rst``.
 
+Binary32 compare
+----------------
+
+The solver compares binary32 values in one module, ``norfork_fp_ge``, which
+is instantiated twice. The reciprocal unit compares the pivot t with
+``PIVOT_FLOOR`` (register 0x13), and the convergence test compares a
+difference with bit 31 cleared against ``CONV_THRESH``. ``ge`` is 1 when a is
+at least b as an ordered number, and ``lt`` is its complement, except that
+both are 0 when either operand is a NaN. Subnormal operands compare as zero,
+and zeros of either sign are equal.
+
+The unit testbench ``tb/norfork_fp_ge_tb.sv`` applies every vector of
+``tests/units/fp_ge_vectors.hex`` to the module and compares ``ge`` and ``lt``
+with the reference model's ``fge`` and ``flt``, which
+``model/gen_fp_ge_vectors.py`` writes into the file. It also checks ``lt``
+against the rule above from the module's own ``ge``. The run prints one
+summary line and ends with ``FP_GE PASS``, or with ``FP_GE FAIL`` and a
+``$fatal``. A file without a vector count, a vector that is cut short or whose
+expected bits are not 0 or 1, and words after the last counted vector stop
+the run with a ``$fatal`` before the summary. Work files go to
+``build/units``, and ``FP_GE_VECTORS`` names another vector file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Holds the design to
+   * - ``make fp_ge_vectors``
+     - the committed vector file equals what the generator writes from the
+       model
+   * - ``make fp_ge_check``
+     - the bench on ``rtl/norfork_fp_ge.sv`` exits with status 0 and prints
+       ``FP_GE PASS``, a summary with 0 mismatches and no ``ERROR`` or
+       ``FATAL`` line
+   * - ``make fp_ge_check_bad``
+     - the bench on a copy of the module with ``~b_zero`` taken as ``b_zero``
+       in ``mag_le`` (line 47) exits with a nonzero status and prints
+       ``FP_GE FAIL`` and a summary with a nonzero count of mismatches
+
+The mutant of ``fp_ge_check_bad`` survives the sign-off mutant check with the
+design's own bench. It differs from the RTL only when both operands are
+negative and nonzero, where it makes ``ge`` 0 although ``|a|`` is at most
+``|b|``. The convergence test never has a negative a, and no case writes a
+negative ``PIVOT_FLOOR``, so only a test of the module itself reaches it.
+
+The vectors are drawn in the groups below, with a fixed seed (20) for the
+random parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Vectors
+   * - every pair of 32 operands: zero, three subnormals, the least normal
+       and its neighbour, 1.0 and its neighbours, 1.5, 2.0, the greatest
+       normal, infinity and three NaNs, each of both signs
+     - 1,024
+   * - equal magnitudes, in all four sign pairs
+     - 400
+   * - one unit in the last place apart, across exponent steps too, in all
+       four sign pairs
+     - 360
+   * - the same fraction with exponents one or more apart, in all four sign
+       pairs
+     - 320
+   * - equal above one bit and apart at it, for each of bits 0 to 30, so that
+       every level of the comparator tree decides some pairs
+     - 744
+   * - both negative and nonzero with ``|a|`` below, equal to and above
+       ``|b|``, at random and near 1e-3, the reset ``PIVOT_FLOOR`` (1e-6),
+       1.0 and the ends of the normal range
+     - 645
+   * - random words, and random pairs within 4,096 units in the last place
+     - 1,500
+
+Results
+~~~~~~~
+
+The figures are from runs on 23 December 2026 on the working tree after
+commit ee174ad. Each target took under 1 s. Of the 4,993 vectors, 1,538 have
+both operands negative, nonzero and not NaN (603 with ``|a|`` below ``|b|``,
+314 equal and 621 above), and 360 have a NaN operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result
+   * - ``fp_ge_vectors``
+     - committed vector file
+     - equal to the generator's, pass
+   * - ``fp_ge_check``
+     - RTL
+     - 4,993 vectors, 0 mismatches, pass
+   * - ``fp_ge_check_bad``
+     - the mutant
+     - 917 mismatches (603 below and 314 equal), exit 1, fails as it must,
+       the first at vector 660 (0x80800000 against itself)
+   * - ``fp_ge_check``
+     - a copy of the file with the expected ``ge`` of vector 661 (0x80800000
+       against 0x80800001) set to 0
+     - 1 mismatch, fail
+   * - ``fp_ge_vectors``
+     - the same copy
+     - differs from the generator from line 664, fail
+   * - ``fp_ge_check``
+     - a copy cut after 3,000 vectors, and one whose count is one low
+     - ``$fatal`` on the cut vector, and on the words after the last counted
+       vector, fail
+   * - ``fp_ge_check_bad``
+     - a copy with ``b_neg`` set from bit 31 alone, which the bench cannot
+       tell from the RTL
+     - ``mutant was not caught``, fail
+
+The mutant was also seen at the block level, with the model alone. The model
+was run on the case ``small`` with ``MEAS_PREC`` at -1e-4 (0xB8D1B717) and
+``PIVOT_FLOOR`` at -1e30 (0xF149F2CA), once with its own ``fge`` and once with
+the mutant's rule. 112 of the 209 pivots of the first run are negative and
+smaller in magnitude than the floor. The first packet differs in word 0
+(0xC5FF7C00 against 0xC5FF8C00), which is three passes and converged against
+four passes and not converged. A negative pivot fails the state check in both
+models, so every fit is rejected, the coefficients are the prior's and only
+the header shows the difference. This probe is not a case of the bench,
+because the cases are locked.
+
+Limits
+~~~~~~
+
+The sign-off mutant check runs the design's own bench, so it still counts
+this mutant as a survivor. The unit bench checks the module against the
+model's compare. It does not check which output each instance uses or what
+it is connected to, which the design's bench covers only for the operands
+that its cases reach.
+
+In a sweep by hand of 27 one-line edits of the module, on the same tree, the
+bench caught 23. The other four equal the RTL for every input, by reasoning,
+so no vector can catch them: ``b_neg`` from bit 31 alone, ``mag_le`` without ``a_zero`` or
+without ``~b_zero``, and ``bits_le`` with ``equal[0]`` added. ``mag_le`` is
+used only when both operands are negative and nonzero, and a negative zero
+in b gives the same order through either branch.
+
 Results
 -------
 

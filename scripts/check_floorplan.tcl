@@ -308,7 +308,7 @@ proc from_scan_enable {net} {
       return 0
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
       return 0
@@ -354,7 +354,7 @@ proc clock_port {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -375,7 +375,8 @@ proc enable_gate {inst iterm} {
 
 # The next stage of a chain is the SI pin or the scan_out port reached from
 # a net through buffers, inverters and delay cells, which hold repair may
-# have put in, and through the output gate.
+# have put in, and through the output gate. Setup repair may rebuffer a
+# flop's output with a clock inverter (CKINVDC), which counts as an inverter.
 proc next_stage {net end depth} {
   if {$net eq $end} {
     return [list port $net]
@@ -389,7 +390,7 @@ proc next_stage {net end depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {([regexp {^(BUF|INV|HB)} $master] || [enable_gate $inst $iterm]) && $depth < 8} {
+    } elseif {([regexp {^(BUF|INV|HB|CKINV)} $master] || [enable_gate $inst $iterm]) && $depth < 8} {
       set reached [next_stage [[$inst findITerm Y] getNet] $end [expr {$depth + 1}]]
       if {$reached ne ""} {
         lappend found $reached

@@ -113,9 +113,13 @@ proc report_clock_arrivals {scenes} {
 # leaf takes the size that brings its port registers closest to the mean at
 # both corners. A leaf that is early even at its smallest size gets a delay
 # buffer ahead of it, which is kept only if it brings them closer.
-proc balance_port_leaves {clock scenes sizes tolerance} {
+# With topology 0 the leaves and delay buffers are only sized. On a routed
+# database a new or moved connection is timed on the old net's extracted
+# wires until it is routed, which put one lifted leaf's new delay buffer
+# 8 ps off the mean after each ECO round of run 024.
+proc balance_port_leaves {clock scenes sizes tolerance {topology 1}} {
   for {set pass 1} {$pass <= 3} {incr pass} {
-    if {[balance_pass $clock $scenes $sizes $tolerance] == 0} {
+    if {[balance_pass $clock $scenes $sizes $tolerance $topology] == 0} {
       break
     }
   }
@@ -215,6 +219,53 @@ proc within_spread {buffer clock bounds} {
   return 1
 }
 
+# Leaves beside the worst port row's leaf that drive no port register. A
+# smaller one unloads the parent, which brings the port row earlier, at the
+# cost of a later edge at its own registers, which within_spread bounds.
+# On run 024 two such leaves under the north rows' parent were worth 1.2 ps
+# each at SS.
+proc idle_siblings {register} {
+  set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    return {}
+  }
+  set leaf [$leaf getInst]
+  set ports [dict create]
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
+  set found {}
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    set sibling [$iterm getInst]
+    if {![$iterm isInputSignal] || $sibling eq $leaf || ![string match BUF* [[$sibling getMaster] getName]]} {
+      continue
+    }
+    set idle 1
+    foreach pin [subtree_registers $sibling] {
+      if {[dict exists $ports [string map {\\ {}} $pin]]} {
+        set idle 0
+        break
+      }
+    }
+    if {$idle} {
+      lappend found $sibling
+    }
+  }
+  return $found
+}
+
+# worst clock slew at the pins that a buffer drives
+proc output_slew {buffer} {
+  set slew 0.0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $slew
+}
+
 proc size_port_branches {clock scenes sizes} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -246,7 +297,7 @@ proc size_port_branches {clock scenes sizes} {
       set net [[$buffer findITerm A] getNet]
     }
     set improved 0
-    foreach buffer $ancestors {
+    foreach buffer [concat $ancestors [idle_siblings $inst]] {
       if {[lsearch -exact $tried [$buffer getName]] >= 0} {
         continue
       }
@@ -261,7 +312,8 @@ proc size_port_branches {clock scenes sizes} {
         $buffer swapMaster [$db findMaster $size]
         set trial_means [clock_means $clock $scenes]
         lassign [port_row_gap $clock $trial_means] gap gap_pin trial_excess
-        if {$trial_excess < 0.95 * $best_excess && $gap < $worst + 1.0 && [within_spread $buffer $clock $bounds]} {
+        if {$trial_excess < 0.95 * $best_excess && $gap < $worst + 1.0 && [within_spread $buffer $clock $bounds]
+            && [output_slew $buffer] <= $::leaf_slew_limit} {
           set best $size
           set best_excess $trial_excess
         }
@@ -332,12 +384,83 @@ proc limit_sram_lead {clock scenes sizes budget} {
       }
     }
     $leaf swapMaster [$db findMaster $best]
+    if {$best_lead > $budget} {
+      set best_lead [delay_sram_gate $inst $leaf $pin $clock $latest $sizes $budget]
+    }
     puts [format "limit_sram_lead: %s from %s to %s, lead %.1f to %.1f ps against %.1f" [$leaf getName] \
-      $original $best $lead [sram_lead $pin $clock $latest] $budget]
+      $original [[$leaf getMaster] getName] $lead [sram_lead $pin $clock $latest] $budget]
     incr changed
   }
   puts "limit_sram_lead: $clock: $changed SRAM clock gates resized"
   return $changed
+}
+
+# An SRAM whose gate leads by more than the budget at every size (four banks
+# at 43 to 48 ps on run 023, which put the own check's skew at 60.4 ps) gets
+# a delay buffer ahead of its gate's clock pin. Each delay size is tried with
+# each gate size, and the pair whose lead comes closest to the budget from
+# below is kept, so that the SRAM keeps as much of its lead as the budget
+# allows; with none within it, the pair that leads least. A gate that
+# already has its delay buffer, from the tree stage, tries its sizes again.
+proc delay_sram_gate {inst gate pin clock latest sizes budget} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock_pin [$gate findITerm CLK]
+  set delayed [$clock_pin getNet]
+  set driver [$delayed getFirstOutput]
+  set name "[string map {\\ {} \[ _ \] _ . _} [$inst getName]]_clock_delay"
+  if {$driver ne "NULL" && [[$driver getInst] getName] eq $name} {
+    set delay [$driver getInst]
+    set added 0
+  } else {
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $::leaf_delay_cells 0]] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$delay findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set added 1
+  }
+  set original_delay [[$delay getMaster] getName]
+  set original_gate [[$gate getMaster] getName]
+  set best {}
+  foreach delay_size $::leaf_delay_cells {
+    $delay swapMaster [$db findMaster $delay_size]
+    foreach size $sizes {
+      $gate swapMaster [$db findMaster $size]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::sram_gate_slew_limit} {
+        continue
+      }
+      set trial [sram_lead $pin $clock $latest]
+      if {$best eq {}} {
+        set take 1
+      } else {
+        set best_lead [lindex $best 2]
+        if {$trial <= $budget} {
+          set take [expr {$best_lead > $budget || $trial > $best_lead}]
+        } else {
+          set take [expr {$best_lead > $budget && $trial < $best_lead}]
+        }
+      }
+      if {$take} {
+        set best [list $delay_size $size $trial]
+      }
+    }
+  }
+  if {$best eq {}} {
+    set best [list $original_delay $original_gate 1e9]
+  }
+  lassign $best delay_size size trial
+  $delay swapMaster [$db findMaster $delay_size]
+  $gate swapMaster [$db findMaster $size]
+  puts [format "delay_sram_gate: %s behind %s (%s), lead %.1f ps" [$gate getName] $name $delay_size \
+    [sram_lead $pin $clock $latest]]
+  return [sram_lead $pin $clock $latest]
 }
 
 # how far an SRAM clock pin leads the latest register, worst over the scenes
@@ -407,7 +530,7 @@ proc size_leaf {leaf pins clock means sizes tolerance} {
 # once the tree is routed, so a leaf that has one and is still outside the
 # tolerance tries every delay and leaf size again, the larger leaf sizes as
 # faster delays among them, and then the leaf without its delay buffer.
-proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
+proc resize_delay {delay leaf pins clock means sizes tolerance gap topology} {
   set db [ord::get_db]
   set original_delay [[$delay getMaster] getName]
   set original_leaf [[$leaf getMaster] getName]
@@ -425,6 +548,9 @@ proc resize_delay {delay leaf pins clock means sizes tolerance gap} {
   }
   $delay swapMaster [$db findMaster $best_delay]
   $leaf swapMaster [$db findMaster $best_leaf]
+  if {!$topology} {
+    return [expr {$best_delay ne $original_delay || $best_leaf ne $original_leaf}]
+  }
 
   # without the delay buffer, if that comes closer
   set input [$leaf findITerm A]
@@ -515,11 +641,39 @@ proc lift_port_leaf {leaf pins clock means sizes tolerance gap} {
   $input connect $best_feed
   $leaf swapMaster [[ord::get_db] findMaster $best_size]
   if {$best_feed ne $original} {
+    remove_idle_buffers $original $best_feed
     puts [format "lift_port_leaf: %s fed from %s, %.1f to %.1f ps from the mean" [$leaf getName] \
       [$best_feed getName] $gap $best_gap]
     return 1
   }
   return 0
+}
+
+# A buffer that a lifted leaf bypassed and that now drives nothing is taken
+# out with its net, and so on up to the lifted leaf's new feed. Run 023 left
+# 15 such buffers, which loaded their branches for nothing.
+proc remove_idle_buffers {net feed} {
+  while {$net ne $feed} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      return
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return
+    }
+    set up [[$buffer findITerm A] getNet]
+    puts "remove_idle_buffers: [$buffer getName] drives nothing and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $up
+  }
 }
 
 # The tree builder may cluster port registers with other registers on a leaf
@@ -555,7 +709,7 @@ proc split_port_leaf {leaf pins clock means sizes tolerance} {
   return 1
 }
 
-proc balance_pass {clock scenes sizes tolerance} {
+proc balance_pass {clock scenes sizes tolerance topology} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set means {}
@@ -589,7 +743,10 @@ proc balance_pass {clock scenes sizes tolerance} {
     set feed [$input getNet]
     set feed_driver [[$feed getFirstOutput] getInst]
     if {$gap > $tolerance && [string match *_delay [$feed_driver getName]]} {
-      incr changed [resize_delay $feed_driver $leaf $pins $clock $means $sizes $tolerance $gap]
+      incr changed [resize_delay $feed_driver $leaf $pins $clock $means $sizes $tolerance $gap $topology]
+      continue
+    }
+    if {!$topology} {
       continue
     }
     if {$gap > $::port_row_limit && $mean > 0 && [llength [[[$leaf findITerm Y] getNet] getITerms]] > [llength $pins] + 1} {

@@ -52,7 +52,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   set before [cell_state]
   global_route -start_incremental
-  balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
+  balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance 0
   limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
   if {$setup >= 0 && $hold >= 0 && $before eq [cell_state]} {
     global_route -end_incremental

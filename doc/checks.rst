@@ -501,9 +501,10 @@ stay in the history of commit a0c6804.
        --write-record`` from the release 1.0 abstract that run 019 rebuilt),
        and a copy with one pin shape moved fails
 
-The results of release 2.0 are those of run 023 (``make signoff`` on a
-clean checkout of commit b12dff1), given in the README and in
-``runs/023-release-2-0-signoff.rst``.
+The results of release 2.0 are those of run 024 (``make signoff`` on a
+clean checkout of commit 4d665f7), given in the README and in
+``runs/024-clock-skew-signoff.rst``. Run 023 (commit b12dff1) had missed the
+``clk`` skew at SS by 0.4 ps; ``runs/023-release-2-0-signoff.rst`` gives it.
 
 Binary32 compare
 ----------------

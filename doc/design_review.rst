@@ -214,7 +214,7 @@ are named as in the testbench description (``tb/README.rst``).
      - the floorplan check (``make check``, ``make check_route``), which now
        holds placed and routed utilization to 65%. Closed in run 023:
        62.93% placed and 64.09% routed, with 265 scan flops added in all
-       (runs 022 and 023).
+       (runs 022 and 023). The sign-off layout of run 024 routes at 64.14%.
    * - S3
      - Deeper multipliers and a longer intake drain would give a solve of
        about 3,600 cycles, past the requirements' 3,500, and a four-lane
@@ -237,7 +237,8 @@ are named as in the testbench description (``tb/README.rst``).
        releases hold ``prof_ready`` high.
      - bench run ``backpressure`` on the 2.0 RTL (``make bench``) and on the
        routed netlist (``make bench_gates``). Closed in run 023: both pass,
-       and no failure came from the changed latency.
+       and no failure came from the changed latency. Both passed again in
+       run 024.
 
 The four-lane build's workload run (``make latency4`` on commit 3636e93) gave
 a profile latency of 14,611 cycles against the specification's 23,000. The seam check of run 017 met ``clk`` hold at FF by

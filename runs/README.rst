@@ -21,7 +21,7 @@ drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
 placed layout of run 012 and the routed layout of run 017, and
 ``norfork_rpt_routed_1_1.png`` by the make target of release 1.1 from its
 layout of run 019, and ``norfork_rpt_routed_2_0.png`` by ``make route_image``
-from the release 2.0 layout of run 023, each scaled to 540 pixels wide.
+from the release 2.0 layout of run 024, each scaled to 540 pixels wide.
 
 Runs 018 and 019 are the release 1.1 ECO on the routed database of run 017,
 read the same way. Area then includes the gates and the hold buffers of the
@@ -226,3 +226,12 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 16,202
+   * - 024 release 2.0 sign-off, clock skew closed
+     - 2
+     - GDS
+     - +33.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 16,222

@@ -112,7 +112,8 @@ the SRAM clock checker's eight bad inputs, the binary32 compare's unit bench
 and its mutant, the views and the seam, the pin comparison with the release
 1.0 record, the mutant proofs and the hand-off (12 files). ``make latency4``
 gave 14,662 cycles at four lanes, as in run 023. ``.ci/run`` passed in
-3,131 s beside the sign-off.
+3,131 s beside the sign-off, and in a fresh clone of commit 3297f2e (this
+record's first version), alone on the machine, in 2,855 s.
 
 ``signoff run signoff/norfork_rpt.toml --release -j 8 --out
 build/signoff/release`` then ran on the same build with the record committed

@@ -18,6 +18,7 @@
     "rtl/norfork_fp_to_int.sv",
     "rtl/norfork_frame_ctrl.sv",
     "rtl/norfork_gate.sv",
+    "rtl/norfork_group_gate.sv",
     "rtl/norfork_intake.sv",
     "rtl/norfork_moment_acc.sv",
     "rtl/norfork_moment_mult.sv",

@@ -3,6 +3,7 @@ module norfork_backproj #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic                  in_valid,
   input  logic [15:0]           in_disp,
   input  logic [10:0]           in_row,

@@ -3,6 +3,7 @@ module norfork_bank_writer #(
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      test_enable,
   input  logic                                      in_valid,
   input  logic [3:0]                                in_segment,
   input  logic [31:0]                               in_sample,

@@ -3,6 +3,7 @@ module norfork_config
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        cfg_req,
   input  cfg_t        committed_cfg,

@@ -1,6 +1,7 @@
 module norfork_emitter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   output logic        emit_free,
   input  logic        emit_we,

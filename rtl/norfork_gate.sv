@@ -3,6 +3,7 @@ module norfork_gate #(
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                test_enable,
   input  logic                                in_valid,
   input  logic [13:0]                         in_z,
   input  logic [15:0]                         in_h,

@@ -1,6 +1,7 @@
 module norfork_intake (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   test_enable,
   input  logic                                   north_valid,
   input  logic [255:0]                           north_data,
   input  logic [1:0]                             north_pair,
@@ -86,6 +87,7 @@ module norfork_intake (
   ) u_tap (
     .clk           (clk),
     .rst           (rst_local),
+    .test_enable   (test_enable),
     .north_valid   (north_valid),
     .north_data    (north_data),
     .north_pair    (north_pair),
@@ -120,6 +122,7 @@ module norfork_intake (
   ) u_backproj (
     .clk            (clk),
     .rst            (rst_local),
+    .test_enable    (test_enable),
     .in_valid       (pixel_valid),
     .in_disp        (pixel_disp),
     .in_row         (pixel_row),
@@ -145,6 +148,7 @@ module norfork_intake (
   ) u_gate (
     .clk         (clk),
     .rst         (rst_local),
+    .test_enable (test_enable),
     .in_valid    (sample_valid),
     .in_z        (sample_z),
     .in_h        (sample_h),
@@ -163,6 +167,7 @@ module norfork_intake (
   ) u_bank_writer (
     .clk           (clk),
     .rst           (rst_local),
+    .test_enable   (test_enable),
     .in_valid      (candidate_valid),
     .in_segment    (candidate_segment),
     .in_sample     (candidate_sample),

@@ -135,6 +135,7 @@ module norfork_rpt #(
   norfork_config u_config (
     .clk           (clk),
     .rst           (rst_clk),
+    .test_enable   (scan_en),
     .cfg_req       (cfg_req),
     .committed_cfg (committed_cfg),
     .cfg_ack       (cfg_ack),
@@ -169,6 +170,7 @@ module norfork_rpt #(
   norfork_intake u_intake (
     .clk           (clk),
     .rst           (rst_clk),
+    .test_enable   (scan_en),
     .north_valid   (north_valid),
     .north_data    (north_data),
     .north_pair    (north_pair),
@@ -347,6 +349,7 @@ module norfork_rpt #(
   norfork_emitter u_emitter (
     .clk            (clk),
     .rst            (rst_clk),
+    .test_enable    (scan_en),
     .emit_free      (emit_free),
     .emit_we        (emit_we),
     .emit_index     (emit_index),

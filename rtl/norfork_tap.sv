@@ -3,6 +3,7 @@ module norfork_tap #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic                  north_valid,
   input  logic [255:0]          north_data,
   input  logic [1:0]            north_pair,

@@ -146,6 +146,7 @@ module norfork_tap #(
   logic                  beat_pass;
   logic [10:0]           beat_row;
   logic [EPOCH_BITS-1:0] beat_epoch;
+  logic                  serializer_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,7 +158,18 @@ module norfork_tap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gate closes once pixel 6 is in pixel[0], since later shifts would
+  // only copy it again. the beat fields keep their accept enable, because
+  // they must hold while the pixels shift
+  norfork_group_gate u_cg_serializer (
+    .clk         (clk),
+    .load        (accept | busy),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (serializer_clk)
+  );
+
+  always_ff @(posedge serializer_clk) begin
     if (accept) begin
       for (int k = 0; k < 4; k++) begin
         pixel[k] <= north_data[64*k +: 24];
@@ -189,7 +201,18 @@ module norfork_tap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pixel out, loaded only with its valid
+  logic pixel_clk;
+
+  norfork_group_gate u_cg_pixel (
+    .clk         (clk),
+    .load        (pixel_ok),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
     out_disp  <= disp;
     out_row   <= beat_row;
     out_epoch <= beat_epoch;

@@ -40,6 +40,7 @@ module norfork_backproj #(
   logic [3:0]            s1_lead;
   logic [14:0]           s1_norm;
   logic [11:0]           s1_dv;
+  logic                  s1_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,7 +50,18 @@ module norfork_backproj #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage's data loads only with its valid and holds between samples,
+  // which is safe while every consumer down to the gate is qualified by that
+  // valid
+  norfork_group_gate u_cg_stage1 (
+    .clk         (clk),
+    .load        (in_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_epoch <= in_epoch;
     s1_lead  <= lead;
     s1_norm  <= norm[14:0];
@@ -79,6 +91,7 @@ module norfork_backproj #(
   logic [18:0]           s2_t2;
   logic signed [19:0]    s2_dvb_lo;
   logic signed [19:0]    s2_dvb_hi;
+  logic                  s2_clk;
 
   // bit 1 of a square is always 0
   assign t_square = s1_norm[9:0] * s1_norm[9:0];
@@ -91,7 +104,15 @@ module norfork_backproj #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage2 (
+    .clk         (clk),
+    .load        (s1_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_epoch  <= s1_epoch;
     s2_lead   <= s1_lead;
     s2_a0     <= table_a0;
@@ -113,6 +134,7 @@ module norfork_backproj #(
   logic [10:0]           s3_a1t;
   logic [5:0]            s3_a2t2;
   logic signed [27:0]    s3_dvb;
+  logic                  s3_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,7 +147,15 @@ module norfork_backproj #(
   assign a1t  = s2_a1 * s2_t;
   assign a2t2 = s2_a2 * {s2_t2[18:1], 1'b0, s2_t2[0]};
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage3 (
+    .clk         (clk),
+    .load        (s2_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_epoch <= s2_epoch;
     s3_lead  <= s2_lead;
     s3_a0    <= s2_a0;
@@ -146,6 +176,7 @@ module norfork_backproj #(
   logic [3:0]            s4_lead;
   logic [15:0]           s4_recip;
   logic signed [27:0]    s4_dvb;
+  logic                  s4_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,7 +186,15 @@ module norfork_backproj #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage4 (
+    .clk         (clk),
+    .load        (s3_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_epoch <= s3_epoch;
     s4_lead  <= s3_lead;
     s4_recip <= recip;
@@ -176,6 +215,7 @@ module norfork_backproj #(
   logic [23:0]           s5_zp_hi;
   logic signed [27:0]    s5_yp_lo;
   logic signed [35:0]    s5_yp_hi;
+  logic                  s5_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,7 +225,15 @@ module norfork_backproj #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage5 (
+    .clk         (clk),
+    .load        (s4_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_epoch <= s4_epoch;
     s5_lead  <= s4_lead;
     s5_zp_lo <= zp_lo[23:8];
@@ -200,6 +248,7 @@ module norfork_backproj #(
   logic [3:0]            s6_lead;
   logic [23:0]           s6_zp;
   logic signed [35:0]    s6_yp;
+  logic                  s6_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,7 +258,15 @@ module norfork_backproj #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage6 (
+    .clk         (clk),
+    .load        (s5_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
     s6_epoch <= s5_epoch;
     s6_lead  <= s5_lead;
     s6_zp    <= s5_zp_hi + 24'(s5_zp_lo);
@@ -223,26 +280,37 @@ module norfork_backproj #(
   logic [23:0]        z_wide;
   logic signed [31:0] y_wide;
   logic signed [35:0] y_shifted;
+  logic               z_in_range;
 
-  assign scale     = ~s6_lead;
-  assign z_wide    = s6_zp >> scale;
-  assign y_shifted = s6_yp >>> (5'd4 + 5'(scale));
-  assign y_wide    = y_shifted[31:0];
+  assign scale      = ~s6_lead;
+  assign z_wide     = s6_zp >> scale;
+  assign y_shifted  = s6_yp >>> (5'd4 + 5'(scale));
+  assign y_wide     = y_shifted[31:0];
+  assign z_in_range = z_wide[23:14] == 10'd0;
 
   logic                  s7_valid;
   logic [EPOCH_BITS-1:0] s7_epoch;
   logic [13:0]           s7_z;
   logic signed [31:0]    s7_y;
+  logic                  s7_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s7_valid <= 1'b0;
     end else begin
-      s7_valid <= s6_valid & (z_wide[23:14] == 10'd0);
+      s7_valid <= s6_valid & z_in_range;
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage7 (
+    .clk         (clk),
+    .load        (s6_valid & z_in_range),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
     s7_epoch <= s6_epoch;
     s7_z     <= z_wide[13:0];
     s7_y     <= y_wide;
@@ -252,6 +320,7 @@ module norfork_backproj #(
   logic signed [32:0] height;
   logic               height_high;
   logic               height_low;
+  logic               out_clk;
 
   assign height      = 33'($signed(cam_height_mm)) - 33'(s7_y);
   assign height_high = ~height[32] & (height[31:15] != 17'h00000);
@@ -265,7 +334,15 @@ module norfork_backproj #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_stage8 (
+    .clk         (clk),
+    .load        (s7_valid),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_epoch <= s7_epoch;
     out_z     <= s7_z;
     if (height_high) begin

@@ -11,6 +11,11 @@ from norfork_model import (ADDRESS, Frame, expect_words, hex_text, parse_stimulu
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
+# The testbench reads a case by the name of its run, below the folder that
+# +cases gives, and tests/cases holds the locked cases only. The negative
+# pivot case is therefore written as the stride case of its own folder.
+NEGATIVE_PIVOT = os.path.join(ROOT, "tests", "negative_pivot", "stride")
+
 # camera of every case: f = 1400 px, B = 0.3 m, mounted 1.3 m over the road
 FOCAL_PX = 1400.0
 BASELINE_M = 0.3
@@ -242,9 +247,11 @@ def sparse():
     return writes, frames, model, packets
 
 
-def small():
-    settings = dict(CAMERA, PAIR_ID=0, BAND_FIRST=570, BAND_LAST=1020, BEATS_PER_ROW=6,
-                    CONF_MIN=80, GATE_MM=500, TUKEY_C=150)
+SMALL = dict(CAMERA, PAIR_ID=0, BAND_FIRST=570, BAND_LAST=1020, BEATS_PER_ROW=6,
+             CONF_MIN=80, GATE_MM=500, TUKEY_C=150)
+
+
+def small_frames():
     distances = (60.0, 45.0, 30.0, 18.0, 10.0, 6.0)
     frames = [warmup(254, 2)]
     layouts = (
@@ -261,9 +268,58 @@ def small():
         if past is not None:
             rows.append(road_row(past, flat, 0.0, 2, 0))
         frames.append(Frame((255 + index) & 0xFF, egos[index], 1000, 20, eof, rows))
-    writes = config_writes(settings)
+    return frames
+
+
+def small():
+    writes = config_writes(SMALL)
+    frames = small_frames()
     model, packets = settle_gaps(writes, frames)
     require(len(packets) == 3, len(packets))
+    return writes, frames, model, packets
+
+
+def both_negative(a, b):
+    # a zero or subnormal operand has no sign in the compare
+    return all((word >> 31) and (word >> 23) & 0xFF for word in (a, b))
+
+
+def run_with_compare(writes, frames, compare):
+    saved = norfork_model.fge
+    norfork_model.fge = compare
+    try:
+        return run_stimulus(writes, frames)
+    finally:
+        norfork_model.fge = saved
+
+
+def negative_pivot():
+    # A negative MEAS_PREC gives negative pivots above a floor of -1e30. The
+    # fits are rejected on their negative variances, so the pivots show only
+    # in the header, and a CONV_THRESH of 100 mm lets them set each pass count.
+    settings = dict(SMALL, MEAS_PREC=0xB8D1B717, PIVOT_FLOOR=0xF149F2CA, CONV_THRESH=0x42C80000)
+    writes = config_writes(settings)
+    frames = small_frames()
+    model, packets = settle_gaps(writes, frames)
+    require(len(packets) == 3, len(packets))
+    require(all(record["rejected"] for record in model.history), "a fit with negative pivots was accepted")
+
+    compare = norfork_model.fge
+    kept = [0]
+
+    def counted(a, b):
+        result = compare(a, b)
+        if result and both_negative(a, b):
+            kept[0] += 1
+        return result
+
+    run_with_compare(writes, frames, counted)
+    _, floored = run_with_compare(writes, frames,
+                                  lambda a, b: False if both_negative(a, b) else compare(a, b))
+    print("negative_pivot: %d negative pivots kept above the floor" % kept[0])
+    require(kept[0] > 0, "no negative pivot lies above the floor")
+    changed = [packet[0] != other[0] for packet, other in zip(packets, floored)]
+    require(all(changed), "a header does not change when every negative pivot is taken as the floor")
     return writes, frames, model, packets
 
 
@@ -326,8 +382,11 @@ def main():
     check = "--check" in sys.argv[1:]
     stale = 0
     start = time.time()
-    for name, builder in (("workload", workload), ("stride", stride), ("sparse", sparse),
-                          ("small", small), ("banks", banks)):
+    builders = [(name, builder, os.path.join(CASES, name))
+                for name, builder in (("workload", workload), ("stride", stride), ("sparse", sparse),
+                                      ("small", small), ("banks", banks))]
+    builders.append(("negative_pivot", negative_pivot, NEGATIVE_PIVOT))
+    for name, builder, folder in builders:
         writes, frames, model, packets = builder()
         words = stimulus_words(writes, frames)
 
@@ -336,16 +395,20 @@ def main():
         _, check_packets = run_stimulus(check_writes, check_frames)
         require(check_packets == packets, "packets differ after the stimulus words are read back")
 
-        folder = os.path.join(CASES, name)
         files = (("stim.hex", words, "stimulus"), ("expect.hex", expect_words(packets),
                                                     "expected packets"))
         for file_name, file_words, content in files:
             path = os.path.join(folder, file_name)
             comment = "norfork_rpt case %s %s, written by model/gen_cases.py" % (name, content)
             if check:
-                with open(path) as handle:
-                    current = handle.read()
-                if current != hex_text(file_words, comment):
+                current = None
+                if os.path.exists(path):
+                    with open(path) as handle:
+                        current = handle.read()
+                if current is None:
+                    print("%s is missing" % path)
+                    stale += 1
+                elif current != hex_text(file_words, comment):
                     print("%s differs from the generator" % path)
                     stale += 1
             else:

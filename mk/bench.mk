@@ -1,14 +1,16 @@
 # bench runs with the bound checkers, on the RTL and on a gate netlist
 BENCH := build/bench
 BENCH_BAD := build/bench_bad
-BENCH_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv tb/norfork_solver_checks.sv
-# A flattened netlist has no solver module for its checker to bind to.
-GATE_BENCH_CHECKS := $(filter-out tb/norfork_solver_checks.sv,$(BENCH_CHECKS))
+BENCH_CHECKS := tb/norfork_assertions.sv tb/norfork_sram_clock_checks.sv tb/norfork_solver_checks.sv \
+  tb/norfork_clock_gate_checks.sv
+# A flattened netlist has no solver module and no group gate wrapper for
+# their checkers to bind to.
+GATE_BENCH_CHECKS := $(filter-out tb/norfork_solver_checks.sv tb/norfork_clock_gate_checks.sv,$(BENCH_CHECKS))
 BENCH_PERIOD_NS := 0.75757
 
 # One extended regex a checker, each in single quotes, for the summary line
 # that the checker prints at the end of every run.
-BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros' '^solver_checks: [0-9]+ solvers'
+BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros' '^solver_checks: [0-9]+ solvers' '^clock_gates: [0-9]+ gates'
 
 BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
   sys.exit("bench: a plusargs entry with a space") if any(" " in run for run in runs) else print(" ".join(runs))')

@@ -15,7 +15,7 @@ BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros' '^solver_checks: [0-9]+ solvers'
 BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
   sys.exit("bench: a plusargs entry with a space") if any(" " in run for run in runs) else print(" ".join(runs))')
 
-.PHONY: bench bench_gates gate_check_bad
+.PHONY: bench bench_gates gate_check_bad clock_gate_check_bad
 
 # A run passes when this prints nothing for its log and exit status. The
 # checkers' end-of-run errors come from final blocks, which a simulator may
@@ -118,22 +118,23 @@ define bad_checker
 	  $(patsubst tb/norfork_sram_clock_checks.sv,$(BENCH_BAD)/$(1)_checks.sv,$(BENCH_CHECKS)) $(BENCH_FILES) > $(BENCH_BAD)/$(1).f
 endef
 
-# name and the message asked for. The log alone must fail the pass rule of
-# bench, with the exit status taken as 0.
+# name and the message asked for, then the checker's prefix, the target and
+# the folder, by default those of the SRAM clock checker. The log alone must
+# fail the pass rule of bench, with the exit status taken as 0.
 define bad_run
 	@$(bench_verdict) \
-	log=$(BENCH_BAD)/$(1).log; \
+	log=$(or $(5),$(BENCH_BAD))/$(1).log; \
 	start=$$(date +%s.%N); \
-	$(call sim_rtl,$(BENCH_BAD)/$(1).f,norfork_tb) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	$(call sim_rtl,$(or $(5),$(BENCH_BAD))/$(1).f,norfork_tb) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	reasons=$$(verdict $$log 0 | paste -sd ',' | sed 's/,/, /g'); \
-	first=$$(grep -m1 -E "^ERROR: .*sram_clock: .*$(2)" $$log); \
+	first=$$(grep -m1 -E "^ERROR: .*$(or $(3),sram_clock): .*$(2)" $$log); \
 	if [ -n "$$reasons" ] && [ -n "$$first" ]; then \
-	  printf 'gate_check_bad: %-20s fails as it must %5.1f s  exit %s  %s\n' $(1) $$seconds $$status "$${first#*sram_clock: }"; \
+	  printf '$(or $(4),gate_check_bad): %-20s fails as it must %5.1f s  exit %s  %s\n' $(1) $$seconds $$status "$${first#*$(or $(3),sram_clock): }"; \
 	  echo "  bench pass rule, exit status taken as 0: $$reasons"; \
 	else \
-	  echo "gate_check_bad: $(1) was not caught (exit $$status, pass rule: $${reasons:-pass})"; \
-	  grep -E "^(ERROR|FATAL)|BENCH|^sram_clock" $$log | head -10; \
+	  echo "$(or $(4),gate_check_bad): $(1) was not caught (exit $$status, pass rule: $${reasons:-pass})"; \
+	  grep -E "^(ERROR|FATAL)|BENCH|^$(or $(3),sram_clock)" $$log | head -10; \
 	  exit 1; \
 	fi
 endef
@@ -163,3 +164,41 @@ gate_check_bad: $(RTL) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) scripts/rtl_
 	$(call bad_run,release_1_0,macro clock rose in a cycle with ce_in low)
 	$(call bad_run,macro_count,bound to 17 macros$(comma) not 18)
 	$(call bad_run,no_cycle,no cycle was checked)
+
+# Bad inputs of the group clock gate checker, on the design of CLOCK_GATE_RTL.
+# The wrapper's copies fail only where the design instantiates the wrapper.
+CLOCK_GATE_RTL ?= $(RTL)
+CLOCK_GATE_WRAPPER = $(filter %/norfork_group_gate.sv,$(CLOCK_GATE_RTL))
+CLOCK_GATE_BAD := $(BENCH_BAD)/clock_gates
+
+# name, line, text and its replacement
+define clock_gate_bad_wrapper
+	@mkdir -p $(CLOCK_GATE_BAD)/$(1)
+	@python3 scripts/rtl_copy.py $(CLOCK_GATE_WRAPPER) $(CLOCK_GATE_BAD)/$(1)/norfork_group_gate.sv --edit $(2) "$(3)" "$(4)"
+	@printf '%s\n' $(patsubst $(CLOCK_GATE_WRAPPER),$(CLOCK_GATE_BAD)/$(1)/norfork_group_gate.sv,$(CLOCK_GATE_RTL)) \
+	  $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) > $(CLOCK_GATE_BAD)/$(1).f
+endef
+
+define clock_gate_bad_checker
+	@mkdir -p $(CLOCK_GATE_BAD)/$(1)
+	@python3 scripts/rtl_copy.py tb/norfork_clock_gate_checks.sv $(CLOCK_GATE_BAD)/$(1)/norfork_clock_gate_checks.sv --edit $(2) "$(3)" "$(4)"
+	@printf '%s\n' $(CLOCK_GATE_RTL) $(SIM_MODELS) \
+	  $(patsubst tb/norfork_clock_gate_checks.sv,$(CLOCK_GATE_BAD)/$(1)/norfork_clock_gate_checks.sv,$(BENCH_CHECKS)) \
+	  $(BENCH_FILES) > $(CLOCK_GATE_BAD)/$(1).f
+endef
+
+# name and the message asked for
+clock_gate_bad_run = $(call bad_run,$(1),$(2),clock_gates,clock_gate_check_bad,$(CLOCK_GATE_BAD))
+
+clock_gate_check_bad: $(CLOCK_GATE_RTL) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FILES) scripts/rtl_copy.py
+	@test $(words $(CLOCK_GATE_WRAPPER)) -eq 1 || { echo "clock_gate_check_bad: $(words $(CLOCK_GATE_WRAPPER)) group gate wrappers in CLOCK_GATE_RTL"; exit 1; }
+	$(call clock_gate_bad_wrapper,no_clear,12,load | clear,load)
+	$(call clock_gate_bad_wrapper,unknown_enable,12,load | clear,load | clear | 1'bx)
+	$(call clock_gate_bad_checker,never_judges,75,if (judging),if (1'b0))
+	$(call clock_gate_bad_checker,clear_unseen,124,(clear),(1'b0))
+	$(call clock_gate_bad_checker,gate_count,8,GATES =,GATES = 1 +)
+	$(call clock_gate_bad_run,no_clear,enable [0xz] in a cycle with clear high)
+	$(call clock_gate_bad_run,unknown_enable,enable x after the clear)
+	$(call clock_gate_bad_run,never_judges,no cycle was checked)
+	$(call clock_gate_bad_run,clear_unseen,clear never seen high)
+	$(call clock_gate_bad_run,gate_count,bound to [0-9]+ gates$(comma) not [0-9]+)

@@ -2,10 +2,8 @@
 
 package norfork_clock_gate_pkg;
 
-  // Set to the number of norfork_group_gate instances in the RTL. The value 3
-  // is that of the gated copies of the design that the checker was tried on,
-  // and must follow the RTL's own count.
-  localparam int GATES = 3;
+  // the RTL's count of norfork_group_gate instances
+  localparam int GATES = 18;
 
   int     gates  = 0;
   int     errors = 0;

@@ -68,19 +68,34 @@ module norfork_emitter (
   // profile words
   logic [WORDS-2:1][31:0] body;
   logic [31:0]            tail;
+  logic                   tail_clk;
 
   for (genvar i = 1; i < WORDS - 1; i++) begin : u_word
-    always_ff @(posedge clk) begin
-      if (write && emit_index == 5'(i)) begin
-        body[i] <= emit_wdata;
-      end
+    logic word_clk;
+
+    norfork_group_gate u_cg_word (
+      .clk         (clk),
+      .load        (write && emit_index == 5'(i)),
+      .clear       (1'b0),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      body[i] <= emit_wdata;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      tail <= status;
-    end
+  norfork_group_gate u_cg_tail (
+    .clk         (clk),
+    .load        (start),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail <= status;
   end
 
   // the next word is selected by a registered position, so that prof_ready

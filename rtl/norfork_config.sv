@@ -41,16 +41,23 @@ module norfork_config
 
   // configuration load
   logic load;
+  logic cfg_clk;
 
   assign load = cfg_req_sync & ~cfg_ack & load_allowed;
 
   // the committed set is held still by the ring domain from before the
   // request rises until the acknowledge is seen, so it is sampled here
   // without a synchronizer.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      cfg <= committed_cfg;
-    end
+  norfork_group_gate u_cg_config (
+    .clk         (clk),
+    .load        (load),
+    .clear       (1'b0),
+    .test_enable (test_enable),
+    .gclk        (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg <= committed_cfg;
   end
 
   always_ff @(posedge clk) begin
@@ -76,6 +83,8 @@ module norfork_config
   // ego motion
   logic        ego_take;
   logic [15:0] next_ego;
+  logic        next_ego_clk;
+  logic        ego_dist_clk;
 
   assign ego_take = ego_req_sync & ~ego_ack;
 
@@ -92,18 +101,34 @@ module norfork_config
   // both ego registers start from 0 after a clk reset, because the
   // prediction reads ego_dist after every fit and an ego commit need not
   // come before the first one.
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_next_ego (
+    .clk         (clk),
+    .load        (ego_take),
+    .clear       (rst),
+    .test_enable (test_enable),
+    .gclk        (next_ego_clk)
+  );
+
+  always_ff @(posedge next_ego_clk) begin
     if (rst) begin
       next_ego <= 16'd0;
-    end else if (ego_take) begin
+    end else begin
       next_ego <= committed_ego;
     end
   end
 
-  always_ff @(posedge clk) begin
+  norfork_group_gate u_cg_ego_dist (
+    .clk         (clk),
+    .load        (close),
+    .clear       (rst),
+    .test_enable (test_enable),
+    .gclk        (ego_dist_clk)
+  );
+
+  always_ff @(posedge ego_dist_clk) begin
     if (rst) begin
       ego_dist <= 16'd0;
-    end else if (close) begin
+    end else begin
       ego_dist <= next_ego;
     end
   end

@@ -57,6 +57,8 @@ module norfork_bank_writer #(
 
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment
     logic [15:0] count_less;
+    logic        count_clk;
+    logic        word_clk;
 
     assign hit[s]       = take & (in_segment == 4'(s));
     assign kept[s]      = hit[s] & (phase[s] == 7'd0);
@@ -64,8 +66,17 @@ module norfork_bank_writer #(
     assign full_drop[s] = kept[s] & fill[s][9];
     assign count_less   = count[s] - 16'd1;
 
+    // segment state clock
+    norfork_group_gate u_cg_count (
+      .clk         (clk),
+      .load        (hit[s] | flush[s]),
+      .clear       (rst | collect_begin),
+      .test_enable (test_enable),
+      .gclk        (count_clk)
+    );
+
     // counts, phase and fill
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (rst | collect_begin) begin
         count[s] <= 16'd0;
         phase[s] <= 7'd0;
@@ -73,7 +84,7 @@ module norfork_bank_writer #(
       end else if (flush[s]) begin
         count[s] <= 16'd0;
         phase[s] <= 7'd0;
-      end else if (hit[s]) begin
+      end else begin
         if (count[s] != 16'hFFFF) begin
           count[s] <= count[s] + 16'd1;
         end
@@ -89,7 +100,7 @@ module norfork_bank_writer #(
     end
 
     // stride for the next frame, k - 1 = floor((C - 1) / 512), 0 for C = 0
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (rst) begin
         stride_less[s] <= 7'd0;
       end else if (flush[s]) begin
@@ -102,10 +113,16 @@ module norfork_bank_writer #(
     end
 
     // first sample of a pair waits here, and is the low half of the word
-    always_ff @(posedge clk) begin
-      if (store[s] & ~fill[s][0]) begin
-        half[s] <= sample;
-      end
+    norfork_group_gate u_cg_word (
+      .clk         (clk),
+      .load        (store[s] & ~fill[s][0]),
+      .clear       (1'b0),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      half[s] <= sample;
     end
 
     // bank port

@@ -56,7 +56,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage1 (
     .clk         (clk),
     .load        (in_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s1_clk)
   );
@@ -107,7 +107,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage2 (
     .clk         (clk),
     .load        (s1_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s2_clk)
   );
@@ -150,7 +150,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage3 (
     .clk         (clk),
     .load        (s2_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s3_clk)
   );
@@ -189,7 +189,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage4 (
     .clk         (clk),
     .load        (s3_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s4_clk)
   );
@@ -228,7 +228,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage5 (
     .clk         (clk),
     .load        (s4_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s5_clk)
   );
@@ -261,7 +261,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage6 (
     .clk         (clk),
     .load        (s5_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s6_clk)
   );
@@ -305,7 +305,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage7 (
     .clk         (clk),
     .load        (s6_valid & z_in_range),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (s7_clk)
   );
@@ -337,7 +337,7 @@ module norfork_backproj #(
   norfork_group_gate u_cg_stage8 (
     .clk         (clk),
     .load        (s7_valid),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (out_clk)
   );

@@ -46,7 +46,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage1 (
     .clk         (clk),
     .load        (stage_load[1]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[1])
   );
@@ -54,7 +54,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage2 (
     .clk         (clk),
     .load        (stage_load[2]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[2])
   );
@@ -62,7 +62,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage3 (
     .clk         (clk),
     .load        (stage_load[3]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[3])
   );
@@ -70,7 +70,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage4 (
     .clk         (clk),
     .load        (stage_load[4]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[4])
   );
@@ -78,7 +78,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage5 (
     .clk         (clk),
     .load        (stage_load[5]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[5])
   );
@@ -86,7 +86,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage6 (
     .clk         (clk),
     .load        (stage_load[6]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[6])
   );
@@ -94,7 +94,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_stage7 (
     .clk         (clk),
     .load        (stage_load[7]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (stage_clk[7])
   );
@@ -107,7 +107,7 @@ module norfork_gate #(
   norfork_group_gate u_cg_basis (
     .clk         (clk),
     .load        (in_valid | line_valid[0] | line_valid[1]),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (basis_clk)
   );

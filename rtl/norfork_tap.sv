@@ -164,7 +164,7 @@ module norfork_tap #(
   norfork_group_gate u_cg_serializer (
     .clk         (clk),
     .load        (accept | busy),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (serializer_clk)
   );
@@ -207,7 +207,7 @@ module norfork_tap #(
   norfork_group_gate u_cg_pixel (
     .clk         (clk),
     .load        (pixel_ok),
-    .clear       (rst),
+    .clear       (1'b0),
     .test_enable (test_enable),
     .gclk        (pixel_clk)
   );

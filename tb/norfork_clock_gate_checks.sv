@@ -3,10 +3,12 @@
 package norfork_clock_gate_pkg;
 
   // the RTL's count of norfork_group_gate instances
-  localparam int GATES = 18;
+  localparam int GATES = 73;
 
   int     gates  = 0;
   int     errors = 0;
+  bit     block_reset      = 1'b0;
+  bit     block_reset_seen = 1'b0;
   bit     cleared [string];
   longint checked [string];
   longint opened  [string];
@@ -55,9 +57,10 @@ module norfork_clock_gate_checks (
     end
   endtask
 
-  // The load condition may be unknown until the group's clear has acted, so
-  // judging starts at the first edge with clear high, and the enable must be
-  // known from the first edge after it with clear low.
+  // The load condition may be unknown until a reset has acted, so judging
+  // starts at the first edge with the group's clear or the clk reset high,
+  // and the enable must be known from the first edge after both are low.
+  // A group without a reset of its own ties its clear low.
   bit judging  = 1'b0;
   bit released = 1'b0;
 
@@ -65,6 +68,8 @@ module norfork_clock_gate_checks (
     cycle++;
     if (clear === 1'b1) begin
       norfork_clock_gate_pkg::cleared[scope] = 1'b1;
+    end
+    if (clear === 1'b1 || norfork_clock_gate_pkg::block_reset) begin
       judging = 1'b1;
     end else if (judging) begin
       released = 1'b1;
@@ -85,12 +90,27 @@ module norfork_clock_gate_checks (
 
 endmodule
 
+// the clk reset of the block, as its registers see it
+module norfork_clock_gate_reset (
+  input logic rst
+);
+
+  always @(rst) begin
+    norfork_clock_gate_pkg::block_reset = rst === 1'b1;
+    if (rst === 1'b1) begin
+      norfork_clock_gate_pkg::block_reset_seen = 1'b1;
+    end
+  end
+
+endmodule
+
 // count, end-of-run checks and open shares
 module norfork_clock_gate_summary;
 
   final begin
-    automatic longint cycles = 0;
-    automatic string  shares = "";
+    automatic longint cycles   = 0;
+    automatic int     no_clear = 0;
+    automatic string  shares   = "";
 
     foreach (norfork_clock_gate_pkg::checked[scope]) begin
       automatic longint checked = norfork_clock_gate_pkg::checked[scope];
@@ -98,17 +118,18 @@ module norfork_clock_gate_summary;
       shares = {shares, (shares.len() == 0) ? "" : ", ", norfork_clock_gate_pkg::short_name(scope),
                 $sformatf(" %.2f%%", (checked == 0) ? 0.0 : 100.0 * norfork_clock_gate_pkg::opened[scope] / checked)};
     end
-    $display("clock_gates: %0d gates, %0d cycles checked, open %s", norfork_clock_gate_pkg::gates, cycles,
-             (shares.len() == 0) ? "none" : shares);
+    foreach (norfork_clock_gate_pkg::cleared[scope]) begin
+      no_clear += int'(!norfork_clock_gate_pkg::cleared[scope]);
+    end
+    $display("clock_gates: %0d gates (%0d never cleared), %0d cycles checked, open %s", norfork_clock_gate_pkg::gates,
+             no_clear, cycles, (shares.len() == 0) ? "none" : shares);
 
     if (norfork_clock_gate_pkg::gates != norfork_clock_gate_pkg::GATES) begin
       $error("clock_gates: bound to %0d gates, not %0d", norfork_clock_gate_pkg::gates,
              norfork_clock_gate_pkg::GATES);
     end
-    foreach (norfork_clock_gate_pkg::cleared[scope]) begin
-      if (!norfork_clock_gate_pkg::cleared[scope]) begin
-        $error("clock_gates: %s: clear never seen high", scope);
-      end
+    if (!norfork_clock_gate_pkg::block_reset_seen) begin
+      $error("clock_gates: clk reset never seen high");
     end
     if (cycles == 0) begin
       $error("clock_gates: no cycle was checked");
@@ -121,6 +142,10 @@ bind norfork_group_gate norfork_clock_gate_checks u_clock_gate_checks (
   .clk    (clk),
   .clear  (clear),
   .enable (enable)
+);
+
+bind norfork_rpt norfork_clock_gate_reset u_clock_gate_reset (
+  .rst (rst_clk)
 );
 
 bind norfork_tb norfork_clock_gate_summary u_clock_gate_summary ();

@@ -7,7 +7,7 @@ LANES ?= 2
 
 RTL := rtl/norfork_pkg.sv $(filter-out rtl/norfork_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth floorplan place scan cts route eco finish gds image route_image report check check_route layout clean
+.PHONY: all synth floorplan place scan cts route recover eco finish gds image route_image report check check_route layout clean
 all: place report image check
 
 # Content stamps: each stamp is rewritten only when its file's checksum
@@ -47,7 +47,8 @@ $(eval $(call stage,place,$(BUILD)/pdn.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/place.odb flow/bus_fence.tcl))
 $(eval $(call stage,cts,$(BUILD)/scan_stitch.odb flow/bus_fence.tcl flow/clock_arrival.tcl))
 $(eval $(call stage,route,$(BUILD)/cts.odb flow/bus_fence.tcl flow/clock_arrival.tcl))
-$(eval $(call stage,eco,$(BUILD)/route.odb flow/bus_fence.tcl flow/clock_arrival.tcl))
+$(eval $(call stage,recover,$(BUILD)/route.odb flow/bus_fence.tcl flow/clock_arrival.tcl))
+$(eval $(call stage,eco,$(BUILD)/recover.odb flow/bus_fence.tcl flow/clock_arrival.tcl))
 
 # final database, netlist, parasitics and GDS
 FINAL := $(BUILD)/final/$(TOP)
@@ -62,8 +63,8 @@ $(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb ;
 
 $(FINAL).gds: $(call stamp,$(FINAL).def scripts/gds_merge.py)
 	$(PYTHON) scripts/gds_merge.py --tech $(ASAP7)/KLayout/asap7.lyt --top $(TOP) \
-	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_128x64,--lef $(ASAP7)/lef/$(lef).lef) \
-	  $(foreach vt,L SL,--gds $(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram7_128x64,--lef $(ASAP7)/lef/$(lef).lef) \
+	  $(foreach vt,L SL R,--gds $(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --black-box fakeram_256x64 --black-box fakeram7_128x64 \
 	  $(FINAL).def $@ > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
@@ -74,6 +75,7 @@ place: $(BUILD)/place.odb
 scan: $(BUILD)/scan_stitch.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+recover: $(BUILD)/recover.odb
 eco: $(BUILD)/eco.odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
@@ -134,9 +136,10 @@ bus_flops: $(NETLIST) $(PLACED_NETLIST)
 	python3 scripts/check_bus_flops.py $(NETLIST) --top $(TOP) $(CHECK_LIBS)
 	python3 scripts/check_bus_flops.py $(PLACED_NETLIST) --top $(TOP) $(CHECK_LIBS)
 
-# threshold mix of the placed cells
-slvt: $(BUILD)/place.def
-	python3 scripts/check_slvt.py $<
+# threshold mix of the placed and routed cells
+slvt: $(BUILD)/place.def $(FINAL).def
+	python3 scripts/check_slvt.py $(BUILD)/place.def
+	python3 scripts/check_slvt.py $(FINAL).def
 
 # unknown control outputs after reset, on the RTL and the netlist of
 # RESET_X_STAGE, synth or a layout stage

@@ -900,3 +900,191 @@ proc moved_port_delay {command direction arguments} {
     $command {*}[lrange $rest 0 end-1] $kind $moved [lindex $rest end]
   }
 }
+
+# gates of register groups, as the RTL's group gate wrapper names them, and
+# their copies
+proc is_group_gate {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] && [string match {*u_cg_*.u_gate.u_icg*} [$inst getName]]}
+}
+
+# most tree buffers between a clock net and a register
+proc subtree_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set depth [expr {max($depth, 1 + [subtree_depth [[$inst findITerm Y] getNet]])}]
+    }
+  }
+  return $depth
+}
+
+# clock pins of the registers below a group gate
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# worst gap, over the scenes, of the mean arrival of some registers from the
+# clock's means
+proc group_gap {pins clock means} {
+  set gap 0.0
+  foreach {scene mean} $means {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [pin_arrival $pin $clock $scene]}]
+    }
+    set offset [expr {$sum / [llength $pins] - $mean}]
+    if {abs($offset) > abs($gap)} {
+      set gap $offset
+    }
+  }
+  return $gap
+}
+
+# Each group gate takes the size that brings the mean arrival of its
+# registers closest to the clock's mean, of those that keep the clock edge
+# at the pins it drives within the leaf slew limit. Up to eight registers a
+# group are timed, which follows a gate's size closely enough.
+proc balance_group_gates {clock scenes sizes} {
+  set db [ord::get_db]
+  set means [clock_means $clock $scenes]
+  set changed 0
+  set worst 0.0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![is_group_gate $gate]} {
+      continue
+    }
+    set pins [gate_registers $gate]
+    if {[llength $pins] == 0} {
+      error "balance_group_gates: [$gate getName] drives no register"
+    }
+    set step [expr {max(1, [llength $pins] / 8)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend sample [lindex $pins $index]
+    }
+    set original [[$gate getMaster] getName]
+    set gap [group_gap $sample $clock $means]
+    set best $original
+    set best_gap $gap
+    foreach size $sizes {
+      $gate swapMaster [$db findMaster $size]
+      if {[gate_slew $gate] > $::leaf_slew_limit} {
+        continue
+      }
+      set trial [group_gap $sample $clock $means]
+      if {abs($trial) < abs($best_gap)} {
+        set best $size
+        set best_gap $trial
+      }
+    }
+    $gate swapMaster [$db findMaster $best]
+    if {$best ne $original} {
+      incr changed
+    }
+    set worst [expr {abs($best_gap) > abs($worst) ? $best_gap : $worst}]
+    puts [format "balance_group_gates: %s %s to %s, %d registers %+.1f to %+.1f ps from the mean" [$gate getName] \
+      $original $best [llength $pins] $gap $best_gap]
+  }
+  puts [format "balance_group_gates: %s: %d group gates resized, worst gap %+.1f ps" $clock $changed $worst]
+  return $changed
+}
+
+# worst clock slew at the pins that a group gate drives
+proc gate_slew {gate} {
+  set slew 0.0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $slew
+}
+
+# The group gates' root moves along the tree, up to two levels up from its
+# feed or two down towards it, to the net at which the gated registers' mean
+# arrival lies closest to the clock's mean at the worst scene. One register
+# of each gate is timed.
+proc balance_gate_root {root clock scenes} {
+  set pin [$root findITerm A]
+  set means [clock_means $clock $scenes]
+  set sample {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[is_group_gate $gate]} {
+      set pins [gate_registers $gate]
+      if {[llength $pins]} {
+        lappend sample [lindex $pins 0]
+      }
+    }
+  }
+  if {[llength $sample] == 0} {
+    error "balance_gate_root: no gated register"
+  }
+  set original [$pin getNet]
+  set candidates [list $original]
+  set net $original
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend candidates $net
+  }
+  lassign [$root getLocation] root_x root_y
+  set net $original
+  for {set level 0} {$level < 2} {incr level} {
+    set nearest NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $root || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq "NULL"} {
+      break
+    }
+    set net [[$nearest findITerm Y] getNet]
+    lappend candidates $net
+  }
+  set best $original
+  set best_gap 1e9
+  foreach net $candidates {
+    $pin disconnect
+    $pin connect $net
+    set gap [group_gap $sample $clock $means]
+    puts [format "balance_gate_root: fed from %s, gated registers %+.1f ps from the mean" [$net getName] $gap]
+    if {abs($gap) < abs($best_gap)} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  $pin disconnect
+  $pin connect $best
+  puts [format "balance_gate_root: %s: fed from %s, %+.1f ps from the mean" $clock [$best getName] $best_gap]
+}

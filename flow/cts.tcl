@@ -53,6 +53,110 @@ foreach inst [$block getInsts] {
 }
 set sram_gates [lmap entry $sram_clocks {lindex $entry 1}]
 
+# group clock gates
+# A group's gate stands in for a leaf buffer: it is copied until each copy
+# drives at most group_gate_fanout registers of one place, and each copy
+# stands at the centre of its registers. The copies are the sinks of a tree
+# of their own, whose root buffer is hung on the free tree after it is built,
+# at the level that brings the gated registers to the free ones' arrival.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $index] $sink]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]
+}
+
+proc sink_centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+set group_gates {}
+set copies 0
+foreach inst [$block getInsts] {
+  if {![is_group_gate $inst]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne [[$block findBTerm clk] getNet]} {
+    error "cts: [$inst getName] is not clocked by clk"
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "cts: [$inst getName] drives no register"
+  }
+  set clusters [split_sinks $sinks $group_gate_fanout]
+  place_near $inst {*}[sink_centre [lindex $clusters 0]]
+  lappend group_gates $inst
+  set number 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$number"]
+    set net [odb::dbNet_create $block "[$gated getName]_$number"]
+    $net setSigType CLOCK
+    [$copy findITerm CLK] connect [$pin getNet]
+    [$copy findITerm ENA] connect [[$inst findITerm ENA] getNet]
+    [$copy findITerm SE] connect [[$inst findITerm SE] getNet]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $cluster {
+      $sink disconnect
+      $sink connect $net
+    }
+    place_near $copy {*}[sink_centre $cluster]
+    lappend group_gates $copy
+    incr copies
+  }
+}
+puts "cts: [llength $group_gates] group clock gates, $copies of them copies"
+
+set gate_root NULL
+if {[llength $group_gates]} {
+  set gate_root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] group_gates_root]
+  set gate_net [odb::dbNet_create $block group_gates_clk]
+  $gate_net setSigType CLOCK
+  [$gate_root findITerm A] connect [[$block findBTerm clk] getNet]
+  [$gate_root findITerm Y] connect $gate_net
+  set sum_x 0
+  set sum_y 0
+  foreach gate $group_gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $gate_net
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  place_near $gate_root [expr {$sum_x / [llength $group_gates]}] [expr {$sum_y / [llength $group_gates]}]
+}
+
 # trunks
 # Each clock enters through a buffer at its west pin and runs to a root
 # buffer from which the tree is built. The clk root stands at mid-height just
@@ -110,9 +214,12 @@ set ring_root [build_trunk ring_clk {*}[register_centroid [[$block findBTerm rin
 # from the middle of the die as the free tree does. Their enables come from
 # registers with most of a cycle to spare.
 set gated_nets {}
+if {$gate_root ne "NULL"} {
+  lappend gated_nets $gate_net
+}
 set gate_row 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates && $inst ni $group_gates} {
     incr gate_row
     place_near $inst [expr {$column_left - round(8.0 * $dbu)}] \
       [expr {([$die yMin] + [$die yMax]) / 2 + round(2.16 * $dbu) * $gate_row}]
@@ -203,6 +310,45 @@ foreach entry $sram_clocks {
   puts [format "cts: %s clocked by %s (%s), fed beside %s %.1f um away" [$inst getName] [$gate getName] \
     $sram_gate_size [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# The gates' root is taken off the leaf that the free tree gave it and hung
+# on the feed of the nearest register leaf, one level up for each buffer and
+# gate between it and the gated registers. balance_gate_root moves it by
+# arrival once the tree is timed.
+if {$gate_root ne "NULL"} {
+  set root_pin [$gate_root findITerm A]
+  set given [$root_pin getNet]
+  $root_pin disconnect
+  lassign [$gate_root getLocation] root_x root_y
+  set best NULL
+  foreach leaf [dict keys $leaves] {
+    if {[tree_source [[$leaf findITerm Y] getNet] $sources] ne $clk_root} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no register leaf for the group gates' root"
+  }
+  set depth [expr {[subtree_depth $gate_net] + 1}]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $depth} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $root_pin connect $feed
+  remove_idle_buffers $given $feed
+  puts [format "cts: group gates' root (%d buffer levels to the gates) fed from %s, %d levels above %s" \
+    [expr {$depth - 1}] [$feed getName] [expr {$level + 1}] [$best getName]]
+}
 detailed_placement
 
 # timing after the tree
@@ -225,6 +371,10 @@ detailed_placement
 estimate_parasitics -placement
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
 limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
+if {$gate_root ne "NULL"} {
+  balance_gate_root $gate_root clk {ss ff}
+}
+balance_group_gates clk {ss ff} $sram_gate_sizes
 detailed_placement
 estimate_parasitics -placement
 read_sdc_at_each_mean $sdc_func {ss ff}

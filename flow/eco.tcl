@@ -4,7 +4,7 @@ source flow/clock_arrival.tcl
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 
-read_db $build/route.odb
+read_db $build/recover.odb
 define_corners ss ff
 foreach lib [corner_libs SS] {
   read_liberty -corner ss $lib

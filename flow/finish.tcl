@@ -57,6 +57,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set slvt 0
+set rvt 0
 set cell_area 0.0
 set fixed_area 0.0
 foreach inst [$block getInsts] {
@@ -72,12 +73,15 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
+  } elseif {[string match *_R [$master getName]]} {
+    incr rvt
   }
   set cell_area [expr {$cell_area + $area}]
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts [format "finish: %d cells, cell area %.1f um2, SLVT %.1f%% of cells, utilization %.2f%% of a core of %.1f um2" \
-  $cells $cell_area [expr {100.0 * $slvt / $cells}] [expr {100.0 * ($cell_area + $fixed_area) / $core_area}] $core_area]
+puts [format "finish: %d cells, cell area %.1f um2, RVT %.1f%% and SLVT %.1f%% of cells, utilization %.2f%% of a core of %.1f um2" \
+  $cells $cell_area [expr {100.0 * $rvt / $cells}] [expr {100.0 * $slvt / $cells}] \
+  [expr {100.0 * ($cell_area + $fixed_area) / $core_area}] $core_area]
 check_antennas -report_file $build/reports/antenna_final.rpt
 drt::check_drc -output_file $build/reports/final_drc.rpt

@@ -6,27 +6,28 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_128x64.lef]
 
-# LVT first, since the first library sets the time unit. The RVT buffers are
-# read only for the port driver that the constraints name.
+# LVT first, since the first library sets the time unit. The kit holds a
+# later RVT FF library of simple gates beside the one that the platform
+# reads, so each group takes its first version.
 proc corner_libs {corner} {
   global lib_dir
   set libs {}
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach group {SIMPLE INVBUF AO OA SEQ} {
-      lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
   }
-  lappend libs {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
   lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
   return $libs
 }
 set slow_libs [corner_libs SS]
 
 # cells kept out of synthesis and repair
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_ASAP7_75t_R}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 
 # constraints
 set sdc_func constraints/norfork_rpt_func.sdc
@@ -111,6 +112,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # The skew limit leaves the tree half of the specification's 60 ps, and the
 # rest for routing and the SRAM leaves.
 set cts_max_skew 30
+# Each copy of a register group's clock gate drives at most this many
+# registers, about a leaf buffer's load.
+set group_gate_fanout 32
 set cts_ndr root_only
 set hold_margin 5
 set sram_clock_lead 1
@@ -153,10 +157,15 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set route_adjustments {M2-M5 0.1 M6-M7 0.0}
 set route_stop_slack -60.0
 
+# power recovery
+# Cells on paths with slack move to a higher threshold voltage while the
+# setup slack at SS stays at the repair margin (setup_margin).
+set recover_passes 2
+
 # ECO and finish
 set eco_rounds 3
 set eco_hold_margin 2
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Options that only some layout tools take come from the file that the make
 # include names, and are empty without it.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the SLVT share of the standard cells in a DEF or gate netlist to a limit."""
+"""Count the threshold voltages of the standard cells in a DEF or gate netlist, and hold the SLVT share to a limit."""
 
 import argparse
 import re
@@ -71,9 +71,8 @@ def main():
         return 2
     share = 100.0 * counts["SL"] / total
 
-    print(f"LVT cells   {counts['L']}")
-    print(f"SLVT cells  {counts['SL']}")
-    print(f"RVT cells   {counts['R']}")
+    for name, key in (("RVT", "R"), ("LVT", "L"), ("SLVT", "SL")):
+        print(f"{name + ' cells':<11} {counts[key]:<7} {100.0 * counts[key] / total:6.2f}%")
     print(f"not counted {skipped} (macros and physical-only cells)")
     print(f"SLVT share  {share:.2f}% of {total}, limit {args.limit:g}%")
     passed = share <= args.limit

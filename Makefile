@@ -193,27 +193,40 @@ early: $(BUILD)/place.def
 
 # CI builds the flow through detailed routing and GDS, with the early check at
 # placement, and lets the sign-off command judge the layout, so that a miss
-# fails unless signoff/pending lists it. The goals join the bench's latency
-# and the workload's power to the die area of the placement check, so they
-# run with all three. The function checks and the benches with the project's
-# checkers run beside the layout, and the equivalence of the routed netlist
-# beside the layout checks, four threads or jobs a side.
-LAYOUT_CHECKS_ONLY := lock,design,bench,slack,routing,placement,macros,grid,power,goals
+# fails unless signoff/pending lists it. The power check and the goals, which
+# need it, run in make signoff only. The function checks and the benches with
+# the project's checkers run beside the layout, and the equivalence of the
+# routed netlist beside the layout checks, four threads or jobs a side.
+LAYOUT_CHECKS_ONLY := lock,design,slack,routing,placement,macros,grid
+
+CI_FUNCTION := function bench gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
+
+# each step's wall time, for the run record
+since = $$(( $$(date +%s) - $(1) ))
 
 ci: cases registers
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) function bench gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
-	$(MAKE) layout early; layout=$$?; \
+	@start=$$(date +%s); \
+	( $(MAKE) $(CI_FUNCTION); status=$$?; echo "ci: function checks and benches $(call since,$$start) s"; exit $$status ) \
+	  > $(SIGNOFF_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) layout; layout=$$?; \
+	echo "ci: layout $(call since,$$start) s"; \
+	step=$$(date +%s); \
+	test $$layout -eq 0 && $(MAKE) early; early=$$?; \
+	echo "ci: early check $(call since,$$step) s"; \
 	wait $$function; function=$$?; \
-	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^gate_check_bad|^fp_ge" $(SIGNOFF_OUT)/function.log; \
-	test $$layout -eq 0 && test $$function -eq 0
-	@$(MAKE) equiv EQUIV_STAGE=eco CHECK_THREADS=4 > $(SIGNOFF_OUT)/equiv.log 2>&1 & checks=$$!; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^gate_check_bad|^clock_gate_check_bad|^fp_ge|^ci:" $(SIGNOFF_OUT)/function.log; \
+	test $$layout -eq 0 && test $$early -eq 0 && test $$function -eq 0
+	@start=$$(date +%s); \
+	( $(MAKE) equiv EQUIV_STAGE=eco CHECK_THREADS=4; status=$$?; echo "ci: equivalence $(call since,$$start) s"; exit $$status ) \
+	  > $(SIGNOFF_OUT)/equiv.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS_ONLY) -j 4 --out $(SIGNOFF_OUT)/layout; layout=$$?; \
+	echo "ci: layout checks $(call since,$$start) s"; \
 	wait $$checks; checks=$$?; \
-	grep -E "^equiv|FAIL|rror" $(SIGNOFF_OUT)/equiv.log; \
+	grep -E "^equiv|FAIL|rror|^ci:" $(SIGNOFF_OUT)/equiv.log; \
 	test $$layout -eq 0 && test $$checks -eq 0
 
-# The whole sign-off of release 2.0 on a layout rebuilt from this checkout,
+# The whole sign-off of release 2.1 on a layout rebuilt from this checkout,
 # then the own checks, the views, seam and pin checks and the hand-off.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -226,7 +239,7 @@ signoff: layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree check_route
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) bench bench_gates gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
+	$(MAKE) bench bench_gates gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
 	$(MAKE) views_check seam_check lef_pins mutant_proofs
 	$(MAKE) handoff
 

@@ -10,14 +10,14 @@ synth = "$flow/synth/norfork_rpt.v"
 def = "$flow/final/norfork_rpt.def"
 gds = "$flow/final/norfork_rpt.gds"
 
-# release 2.0: clk at 1.32 GHz, with the power budget of release 1.1
+# release 2.1: clk at 1.32 GHz, with the power of release 2.0 cut by 5.3 mW
 [[goal]]
 figure = "period_ns"
 max = 0.75758
 
 [[goal]]
 figure = "power_mw"
-max = 70
+max = 58
 
 [[mode]]
 name = "func"

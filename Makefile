@@ -147,18 +147,18 @@ RESET_X := $(CHECKS)/reset_x
 RESET_X_STAGE ?= synth
 RESET_X_NETLIST := $(call stage_netlist,$(RESET_X_STAGE))
 RESET_X_BENCH := tb/norfork_reset_tb.sv
-SIM_MODELS := $(wildcard macros/*.v) $(wildcard tb/cells/*.v)
-# models of the clock gate sizes that layout may choose, for gate netlists
+# models of the clock gate sizes that the RTL's group gates and layout use
 GATE_MODELS := build/bench/models/icg_sizes.v
+SIM_MODELS := $(wildcard macros/*.v) $(wildcard tb/cells/*.v) $(GATE_MODELS)
 
 $(RESET_X)/cells.v: $(SETTINGS)
 	@mkdir -p $(dir $@)
 	$(CELL_MODELS) $@ > $(RESET_X)/cells.log 2>&1 || (tail -20 $(RESET_X)/cells.log; exit 1)
 
-reset_x: $(RTL) $(RESET_X_NETLIST) $(RESET_X)/cells.v $(RESET_X_BENCH) $(SIM_MODELS) $(GATE_MODELS)
+reset_x: $(RTL) $(RESET_X_NETLIST) $(RESET_X)/cells.v $(RESET_X_BENCH) $(SIM_MODELS)
 	@mkdir -p $(RESET_X)
 	printf '%s\n' $(RTL) $(SIM_MODELS) $(RESET_X_BENCH) > $(RESET_X)/rtl.f
-	printf '%s\n' $(RESET_X_NETLIST) $(RESET_X)/cells.v $(SIM_MODELS) $(GATE_MODELS) $(RESET_X_BENCH) > $(RESET_X)/gates.f
+	printf '%s\n' $(RESET_X_NETLIST) $(RESET_X)/cells.v $(SIM_MODELS) $(RESET_X_BENCH) > $(RESET_X)/gates.f
 	$(call sim_rtl,$(RESET_X)/rtl.f,norfork_reset_tb) > $(RESET_X)/rtl.log 2>&1 || (tail -20 $(RESET_X)/rtl.log; exit 1)
 	@grep "^reset_x" $(RESET_X)/rtl.log
 	$(call sim_gates,$(RESET_X)/gates.f,norfork_reset_tb) > $(RESET_X)/gates.log 2>&1 || (tail -20 $(RESET_X)/gates.log; exit 1)
@@ -263,11 +263,11 @@ $(SCAN_SHIFT)/cells.v: $(SETTINGS)
 	@mkdir -p $(dir $@)
 	$(CELL_MODELS) $@ > $(SCAN_SHIFT)/cells.log 2>&1 || (tail -20 $(SCAN_SHIFT)/cells.log; exit 1)
 
-scan_shift: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAIN_LOG) $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT_BENCH) $(SIM_MODELS) $(GATE_MODELS)
+scan_shift: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAIN_LOG) $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT_BENCH) $(SIM_MODELS)
 	@mkdir -p $(SCAN_SHIFT)
 	sed -n 's/^scan_stitch: chain \([0-9]*\) has \([0-9]*\) flops.*/+chain_length_\1=\2/p' $(SCAN_CHAIN_LOG) > $(SCAN_SHIFT)/chains.f
 	test $$(wc -l < $(SCAN_SHIFT)/chains.f) -eq 16 || (echo "scan_shift: $(SCAN_CHAIN_LOG) does not list 16 chains"; exit 1)
-	printf '%s\n' $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT)/cells.v $(SIM_MODELS) $(GATE_MODELS) $(SCAN_SHIFT_BENCH) -f $(SCAN_SHIFT)/chains.f > $(SCAN_SHIFT)/gates.f
+	printf '%s\n' $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT)/cells.v $(SIM_MODELS) $(SCAN_SHIFT_BENCH) -f $(SCAN_SHIFT)/chains.f > $(SCAN_SHIFT)/gates.f
 	$(call sim_gates,$(SCAN_SHIFT)/gates.f,norfork_scan_tb) > $(SCAN_SHIFT)/gates.log 2>&1 || (grep "scan_shift" $(SCAN_SHIFT)/gates.log | tail -30; exit 1)
 	@grep "^scan_shift" $(SCAN_SHIFT)/gates.log
 

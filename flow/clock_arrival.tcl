@@ -904,7 +904,7 @@ proc moved_port_delay {command direction arguments} {
 # gates of register groups, as the RTL's group gate wrapper names them, and
 # their copies
 proc is_group_gate {inst} {
-  expr {[string match ICG* [[$inst getMaster] getName]] && [string match {*u_cg_*.u_gate.u_icg*} [$inst getName]]}
+  expr {[string match ICG* [[$inst getMaster] getName]] && [string match {*u_cg_*.u_icg*} [$inst getName]]}
 }
 
 # most tree buffers between a clock net and a register

@@ -374,7 +374,7 @@ limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
 if {$gate_root ne "NULL"} {
   balance_gate_root $gate_root clk {ss ff}
 }
-balance_group_gates clk {ss ff} $sram_gate_sizes
+balance_group_gates clk {ss ff} $group_gate_sizes
 detailed_placement
 estimate_parasitics -placement
 read_sdc_at_each_mean $sdc_func {ss ff}

@@ -89,9 +89,9 @@ $(CHECKS)/netlists/final.v: $(FINAL).odb scripts/write_netlist.tcl
 BENCH_GATE_RUNS ?= +test=workload +test=clk_reset +test=bus +test=backpressure
 
 bench_gates: BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros'
-bench_gates: $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES)
+bench_gates: $(BENCH_NETLIST) $(BENCH)/cells.v $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES)
 	@mkdir -p $(BENCH)
-	@printf '%s\n' $(BENCH_NETLIST) $(BENCH)/cells.v $(GATE_MODELS) $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES) > $(BENCH)/gates.f
+	@printf '%s\n' $(BENCH_NETLIST) $(BENCH)/cells.v $(SIM_MODELS) $(GATE_BENCH_CHECKS) $(BENCH_FILES) > $(BENCH)/gates.f
 	$(call bench_runs,$(BENCH)/gates.f,$(BENCH)/gates,$(BENCH_GATE_RUNS),sim_gates,bench_gates)
 
 # Bad inputs of the SRAM clock checker. Each is a copy of rtl/ or of the

@@ -11,11 +11,14 @@ module norfork_group_gate (
 
   assign enable = load | clear;
 
-  norfork_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (test_enable),
-    .gclk        (gclk)
+  // A group's gate may open in the first cycle after the clk reset, which the
+  // cell check of the lane, solver and SRAM gates forbids for their size, so
+  // the group gates take a size of their own.
+  ICGx3_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
   );
 
 endmodule

@@ -271,12 +271,10 @@ module norfork_gate_cell_checks (
 
   bit is_lane;
   bit is_solver;
-  bit is_group;
 
   initial begin
     is_lane   = norfork_cell_checks_pkg::contains($sformatf("%m"), "u_lane_cg");
     is_solver = norfork_cell_checks_pkg::contains($sformatf("%m"), "u_solver_cg");
-    is_group  = norfork_cell_checks_pkg::contains($sformatf("%m"), "u_cg_");
     norfork_cell_checks_pkg::lane_gates += int'(is_lane);
     norfork_cell_checks_pkg::solver_gates += int'(is_solver);
   end
@@ -290,14 +288,12 @@ module norfork_gate_cell_checks (
     end
   end
 
-  // Closed in the first cycle after the reset, since no pass or solve can
-  // have started yet. A register group's gate is open while its own reset,
-  // which can end a cycle later, is asserted, and the clock gate checker
-  // judges it instead.
+  // closed in the first cycle after the reset, since no pass or solve can
+  // have started yet
   bit reset_before = 1'b0;
 
   always @(posedge CLK) begin
-    if (norfork_cell_checks_pkg::reset_seen && reset_before && !norfork_cell_checks_pkg::clk_reset && !is_group) begin
+    if (norfork_cell_checks_pkg::reset_seen && reset_before && !norfork_cell_checks_pkg::clk_reset) begin
       assert (ENA === 1'b0)
         else $error("clock gate open in the first cycle after the clk reset");
     end

@@ -67,7 +67,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/negative_pivot"
     ],
     "seconds": 40,
     "plusargs": [
@@ -80,7 +81,8 @@
       "+test=ring",
       "+test=bus",
       "+test=intake",
-      "+test=ego"
+      "+test=ego",
+      "+test=stride +cases=tests/negative_pivot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,8 +12,9 @@ BENCH_PERIOD_NS := 0.75757
 # that the checker prints at the end of every run.
 BENCH_SUMMARIES := '^sram_clock: [0-9]+ macros' '^solver_checks: [0-9]+ solvers' '^clock_gates: [0-9]+ gates'
 
+# A run of several plusargs is passed with commas in place of its spaces.
 BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  sys.exit("bench: a plusargs entry with a space") if any(" " in run for run in runs) else print(" ".join(runs))')
+  sys.exit("bench: a plusargs entry with a comma") if any("," in run for run in runs) else print(" ".join(run.replace(" ", ",") for run in runs))')
 
 .PHONY: bench bench_gates gate_check_bad clock_gate_check_bad
 
@@ -38,9 +39,10 @@ define bench_runs
 	test -n "$(strip $(3))" || { echo "$(5): no runs"; exit 1; }; \
 	failed=0; \
 	for run in $(3); do \
-	  name=$${run#+test=}; log=$(2)/$$name.log; \
+	  args=$$(echo "$$run" | tr ',' ' '); \
+	  name=$$(echo "$$run" | sed -e 's/^+test=//' -e 's/,+cases=.*\//_/' -e 's/,.*//'); log=$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(call $(4),$(1),norfork_tb) $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(call $(4),$(1),norfork_tb) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  reasons=$$(verdict $$log $$status | paste -sd ',' | sed 's/,/, /g'); \
 	  if [ -z "$$reasons" ]; then \

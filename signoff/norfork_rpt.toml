@@ -52,7 +52,7 @@ model = ["macros/fakeram7_128x64.v"]
 [[extra_bench]]
 top = "norfork_tb"
 files = ["tb/norfork_tb.sv", "tb/norfork_assertions.sv", "tb/norfork_sram_clock_checks.sv"]
-plusargs = ["+test=workload", "+test=stride", "+test=sparse", "+test=backpressure", "+test=clk_reset", "+test=ring_reset", "+test=ring", "+test=bus", "+test=intake", "+test=ego"]
+plusargs = ["+test=workload", "+test=stride", "+test=sparse", "+test=backpressure", "+test=clk_reset", "+test=ring_reset", "+test=ring", "+test=bus", "+test=intake", "+test=ego", "+test=stride +cases=tests/negative_pivot"]
 
 # reset inputs pass a two-flop synchronizer in their own domain
 [[crossing]]

@@ -907,18 +907,6 @@ proc is_group_gate {inst} {
   expr {[string match ICG* [[$inst getMaster] getName]] && [string match {*u_cg_*.u_icg*} [$inst getName]]}
 }
 
-# most tree buffers between a clock net and a register
-proc subtree_depth {net} {
-  set depth 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set depth [expr {max($depth, 1 + [subtree_depth [[$inst findITerm Y] getNet]])}]
-    }
-  }
-  return $depth
-}
-
 # clock pins of the registers below a group gate
 proc gate_registers {gate} {
   set pins {}
@@ -1018,73 +1006,4 @@ proc gate_slew {gate} {
     }
   }
   return $slew
-}
-
-# The group gates' root moves along the tree, up to two levels up from its
-# feed or two down towards it, to the net at which the gated registers' mean
-# arrival lies closest to the clock's mean at the worst scene. One register
-# of each gate is timed.
-proc balance_gate_root {root clock scenes} {
-  set pin [$root findITerm A]
-  set means [clock_means $clock $scenes]
-  set sample {}
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {[is_group_gate $gate]} {
-      set pins [gate_registers $gate]
-      if {[llength $pins]} {
-        lappend sample [lindex $pins 0]
-      }
-    }
-  }
-  if {[llength $sample] == 0} {
-    error "balance_gate_root: no gated register"
-  }
-  set original [$pin getNet]
-  set candidates [list $original]
-  set net $original
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    lappend candidates $net
-  }
-  lassign [$root getLocation] root_x root_y
-  set net $original
-  for {set level 0} {$level < 2} {incr level} {
-    set nearest NULL
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || $inst eq $root || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-      if {$nearest eq "NULL" || $distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest eq "NULL"} {
-      break
-    }
-    set net [[$nearest findITerm Y] getNet]
-    lappend candidates $net
-  }
-  set best $original
-  set best_gap 1e9
-  foreach net $candidates {
-    $pin disconnect
-    $pin connect $net
-    set gap [group_gap $sample $clock $means]
-    puts [format "balance_gate_root: fed from %s, gated registers %+.1f ps from the mean" [$net getName] $gap]
-    if {abs($gap) < abs($best_gap)} {
-      set best $net
-      set best_gap $gap
-    }
-  }
-  $pin disconnect
-  $pin connect $best
-  puts [format "balance_gate_root: %s: fed from %s, %+.1f ps from the mean" $clock [$best getName] $best_gap]
 }

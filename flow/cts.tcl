@@ -54,11 +54,12 @@ foreach inst [$block getInsts] {
 set sram_gates [lmap entry $sram_clocks {lindex $entry 1}]
 
 # group clock gates
-# A group's gate stands in for a leaf buffer: it is copied until each copy
-# drives at most group_gate_fanout registers of one place, and each copy
-# stands at the centre of its registers. The copies are the sinks of a tree
-# of their own, whose root buffer is hung on the free tree after it is built,
-# at the level that brings the gated registers to the free ones' arrival.
+# A register group's gate is copied until each copy drives at most
+# group_gate_fanout registers of one place, and each copy stands at the
+# centre of its registers and is a sink of the free tree, so that the gated
+# registers share the tree with their neighbours down to a leaf. Separate
+# trees for the gates, fed from the free tree at a chosen level, gave up to
+# 134 ps of skew, or 4,769 hold buffers, on trial layouts (run 026).
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -137,26 +138,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $group_gates] group clock gates, $copies of them copies"
 
-set gate_root NULL
-if {[llength $group_gates]} {
-  set gate_root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] group_gates_root]
-  set gate_net [odb::dbNet_create $block group_gates_clk]
-  $gate_net setSigType CLOCK
-  [$gate_root findITerm A] connect [[$block findBTerm clk] getNet]
-  [$gate_root findITerm Y] connect $gate_net
-  set sum_x 0
-  set sum_y 0
-  foreach gate $group_gates {
-    set pin [$gate findITerm CLK]
-    $pin disconnect
-    $pin connect $gate_net
-    lassign [$gate getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  place_near $gate_root [expr {$sum_x / [llength $group_gates]}] [expr {$sum_y / [llength $group_gates]}]
-}
-
 # trunks
 # Each clock enters through a buffer at its west pin and runs to a root
 # buffer from which the tree is built. The clk root stands at mid-height just
@@ -214,9 +195,6 @@ set ring_root [build_trunk ring_clk {*}[register_centroid [[$block findBTerm rin
 # from the middle of the die as the free tree does. Their enables come from
 # registers with most of a cycle to spare.
 set gated_nets {}
-if {$gate_root ne "NULL"} {
-  lappend gated_nets $gate_net
-}
 set gate_row 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates && $inst ni $group_gates} {
@@ -236,6 +214,7 @@ set tree_options [list -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -apply_ndr $cts_ndr {*}$cts_tool_options]
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$tree_options
+
 clock_tree_synthesis -clk_nets [list [$clk_root getName] [$ring_root getName]] {*}$tree_options
 
 # SRAM gates onto the register tree
@@ -311,44 +290,6 @@ foreach entry $sram_clocks {
     $sram_gate_size [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
-# The gates' root is taken off the leaf that the free tree gave it and hung
-# on the feed of the nearest register leaf, one level up for each buffer and
-# gate between it and the gated registers. balance_gate_root moves it by
-# arrival once the tree is timed.
-if {$gate_root ne "NULL"} {
-  set root_pin [$gate_root findITerm A]
-  set given [$root_pin getNet]
-  $root_pin disconnect
-  lassign [$gate_root getLocation] root_x root_y
-  set best NULL
-  foreach leaf [dict keys $leaves] {
-    if {[tree_source [[$leaf findITerm Y] getNet] $sources] ne $clk_root} {
-      continue
-    }
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "cts: no register leaf for the group gates' root"
-  }
-  set depth [expr {[subtree_depth $gate_net] + 1}]
-  set feed [[$best findITerm A] getNet]
-  for {set level 0} {$level < $depth} {incr level} {
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-  }
-  $root_pin connect $feed
-  remove_idle_buffers $given $feed
-  puts [format "cts: group gates' root (%d buffer levels to the gates) fed from %s, %d levels above %s" \
-    [expr {$depth - 1}] [$feed getName] [expr {$level + 1}] [$best getName]]
-}
 detailed_placement
 
 # timing after the tree
@@ -371,9 +312,6 @@ detailed_placement
 estimate_parasitics -placement
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
 limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
-if {$gate_root ne "NULL"} {
-  balance_gate_root $gate_root clk {ss ff}
-}
 balance_group_gates clk {ss ff} $group_gate_sizes
 detailed_placement
 estimate_parasitics -placement

@@ -94,7 +94,8 @@ puts "recover: [llength $held] clock cells held"
 
 # Each pass moves every cell whose output keeps the repair margin one
 # threshold up (SLVT to LVT, LVT to RVT), from the most slack down, and
-# times each move at once. A higher threshold keeps the cell's footprint and
+# times each move at once. A move that takes its drivers below the margin is
+# taken back too, since the input load of a threshold differs a little. A higher threshold keeps the cell's footprint and
 # pins, so no wire changes. Slower cells only add hold slack on data paths,
 # and the clock cells are held, but hold is repaired after in case.
 proc higher_threshold {master} {
@@ -115,6 +116,25 @@ proc output_slack {inst} {
       if {$slack ne "INF" && $slack < $worst} {
         set worst $slack
       }
+    }
+  }
+  return $worst
+}
+
+# worst slack at the drivers of a cell's inputs, whose load the move changes
+proc input_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set slack [output_slack [$driver getInst]]
+    if {$slack < $worst} {
+      set worst $slack
     }
   }
   return $worst
@@ -141,8 +161,10 @@ proc raise_thresholds {margin} {
   foreach entry [lsort -real -decreasing -index 0 $candidates] {
     lassign $entry slack inst higher
     set master [$inst getMaster]
+    set before [input_slack $inst]
     $inst swapMaster [$db findMaster $higher]
-    if {[output_slack $inst] < $margin} {
+    set after [input_slack $inst]
+    if {[output_slack $inst] < $margin || ($after < $before && $after < $margin)} {
       $inst swapMaster $master
     } else {
       incr moved

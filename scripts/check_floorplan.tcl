@@ -390,7 +390,7 @@ proc next_stage {net end depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {([regexp {^(BUF|INV|HB|CKINV)} $master] || [enable_gate $inst $iterm]) && $depth < 8} {
+    } elseif {([regexp {^(BUF|INV|HB|CKINV)} $master] || [enable_gate $inst $iterm]) && $depth < 32} {
       set reached [next_stage [[$inst findITerm Y] getNet] $end [expr {$depth + 1}]]
       if {$reached ne ""} {
         lappend found $reached

@@ -121,13 +121,17 @@ module norfork_emitter (
   end
 
   // output word
+  // A start and a take never fall in one cycle, so the word is chosen
+  // without prof_ready, which then only enables the load.
+  logic [31:0] load_word;
+
+  assign load_word = start ? header : next_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       prof_data <= 32'd0;
-    end else if (start) begin
-      prof_data <= header;
-    end else if (take) begin
-      prof_data <= next_word;
+    end else if (start | take) begin
+      prof_data <= load_word;
     end
   end
 

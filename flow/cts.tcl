@@ -55,15 +55,12 @@ set sram_gates [lmap entry $sram_clocks {lindex $entry 1}]
 
 # group clock gates
 # A register group's gate is copied until each copy drives at most
-# group_gate_fanout registers of one place, and each copy stands at the
+# group_gate_fanout registers within group_gate_span, and each copy stands at the
 # centre of its registers and is a sink of the free tree, so that the gated
 # registers share the tree with their neighbours down to a leaf. Separate
 # trees for the gates, fed from the free tree at a chosen level, gave up to
 # 134 ps of skew, or 4,769 hold buffers, on trial layouts (run 026).
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -71,15 +68,20 @@ proc split_sinks {sinks limit} {
     lappend xs $x
     lappend ys $y
   }
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
     lappend keyed [list [lindex [[$sink getInst] getLocation] $index] $sink]
   }
   set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]
 }
 
 proc sink_centre {sinks} {
@@ -114,7 +116,7 @@ foreach inst [$block getInsts] {
   if {[llength $sinks] == 0} {
     error "cts: [$inst getName] drives no register"
   }
-  set clusters [split_sinks $sinks $group_gate_fanout]
+  set clusters [split_sinks $sinks $group_gate_fanout [expr {round($group_gate_span * $dbu)}]]
   place_near $inst {*}[sink_centre [lindex $clusters 0]]
   lappend group_gates $inst
   set number 0

@@ -113,10 +113,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # rest for routing and the SRAM leaves.
 set cts_max_skew 30
 # Each copy of a register group's clock gate drives at most this many
-# registers, about a leaf buffer's load. Its sizes leave out the one that
+# registers, about a leaf buffer's load, within this half-perimeter (um),
+# since a gate's registers may lie apart. Its sizes leave out the one that
 # the lane, solver and SRAM gates take, to which the bench's cell check of
 # those gates binds.
 set group_gate_fanout 32
+set group_gate_span 30.0
 set group_gate_sizes {ICGx1_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
   ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set cts_ndr root_only

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and a second set of cases was worked through the plan later. The plan of
 release 1.1 (the architecture, section Release 1.1) was reviewed in one more
-round, which gave G1 and G2, and the plan of release 2.0 (the architecture,
-section Release 2.0) in another, which gave S1 to S4. Each finding below names the failing case, its
+round, which gave G1 and G2, the plan of release 2.0 (the architecture,
+section Release 2.0) in another, which gave S1 to S4, and the plan of
+release 2.1 (the architecture, section Release 2.1) in a last one, which
+gave P1 to P6. Each finding below names the failing case, its
 severity, the fix that the specification now carries, and the testbench run
 or flow check that covers it. Bench runs
 are named as in the testbench description (``tb/README.rst``).
@@ -239,6 +241,75 @@ are named as in the testbench description (``tb/README.rst``).
        routed netlist (``make bench_gates``). Closed in run 023: both pass,
        and no failure came from the changed latency. Both passed again in
        run 024.
+   * - P1
+     - The bank writer's phase counts down on every candidate of its
+       segment. With the gate opening only on stores, a segment whose
+       stride is 2 stores its first candidate and never counts down again,
+       so it keeps no further sample and the next profile differs from 2.0.
+     - serious
+     - Each segment's count, phase, fill and stride are gated on a hit of
+       the segment, its flush, the start of collection or reset
+       (``g_segment[s].u_cg_count``), the holding word on its store
+       (``u_cg_word``). The flush, write enable and address and the
+       stored-count delay stay on the free clock.
+     - the bit-exact profile comparison in every bench run (``workload``
+       keeps every third candidate, ``stride``); gating the segment state on
+       stores only fails ``workload`` and ``stride``. The clock gate checker
+       (``tb/norfork_clock_gate_checks.sv``) in every RTL bench run.
+   * - P2
+     - The ego distance loads on the intake's close and the acknowledges
+       fall when their request falls. Gated on commits only, the distance
+       stays 0 and a stuck acknowledge refuses later commits.
+     - serious
+     - Only the wide sets are gated, each on its own load: the configuration
+       on its load (``u_cg_config``), the next ego set on its take
+       (``u_cg_next_ego``), the ego distance on the close
+       (``u_cg_ego_dist``). Acknowledges, flags and synchronizers stay on
+       the free clock.
+     - bench runs ``ego``, ``ring`` and ``ring_reset`` with the bit-exact
+       comparison; the review's case (gate on the commit) fails all ten
+       runs. Loading the ego distance on the take instead of the close is
+       caught by ``backpressure`` and ``ring`` only, not by ``ego`` (listed
+       in the bench notes).
+   * - P3
+     - The intake's data stages load in every cycle, pixels below the
+       confidence threshold included, so gating them on valid changes where
+       2.0 loads, and with the gates open for every own pixel the intake
+       saves only part of its 4.15 mW.
+     - serious
+     - Each stage of the tap, back-projection and gate is gated on its input
+       valid (18 gates); the tap's serializer on an accepted beat or a held
+       pixel. Pixels that fail the checks leave the tap with no valid.
+     - the bit-exact profile comparison in every bench run; the clock gate
+       checker, which fails on its five bad inputs (``make
+       clock_gate_check_bad``). The intake stages are open in 41 to 63% of
+       the workload's cycles. The power table by unit (runs 026 and 027).
+   * - P4
+     - The moment accumulators add in every slot, so held operands in a
+       sparse segment's empty slots would add the last sample's products
+       again.
+     - minor
+     - Operands are held only where every consumer is qualified by a valid.
+       The lanes are not gated; the gate's arithmetic stages end in its
+       valid, and the bank writer stores only on its valid.
+     - bench run ``sparse`` with the bit-exact comparison.
+   * - P5
+     - The emitter's profile port row is held within 10 ps of the mean
+       arrival and loads on ``prof_ready`` at 420 ps into the cycle; behind
+       a gate it would lose that margin.
+     - minor
+     - The port row stays on the free tree with multiplexer enables; only
+       the 19 body words and the tail are gated.
+     - the own clock tree check of the port rows at SS and FF (``make
+       clock_tree``), run 027.
+   * - P6
+     - The plan's power split added cell leakage to the kinds that already
+       include it, and called 5.3 mW a fifth.
+     - minor
+     - Leakage is shown within each kind; the goal is a cut of 5.3 mW (19%)
+       to 58 mW.
+     - ``scripts/power_table.py`` on the power check's instance tables of
+       runs 024 and 027 (the 2.0 against 2.1 table in the README).
 
 The four-lane build's workload run (``make latency4`` on commit 3636e93) gave
 a profile latency of 14,611 cycles against the specification's 23,000. The seam check of run 017 met ``clk`` hold at FF by

@@ -44,11 +44,12 @@ module norfork_bank_writer #(
     end
   end
 
-  // per-segment state
-  logic [15:0] count [SEGMENTS];
-  logic [6:0]  stride_less [SEGMENTS];
-  logic [6:0]  phase [SEGMENTS];
-  logic [29:0] half [SEGMENTS];
+  // per-segment state, packed since each segment has a clock of its own
+  // and an unpacked array written under several clocks reads as a memory
+  logic [SEGMENTS-1:0][15:0] count;
+  logic [SEGMENTS-1:0][6:0]  stride_less;
+  logic [SEGMENTS-1:0][6:0]  phase;
+  logic [SEGMENTS-1:0][29:0] half;
   logic [29:0] upper;
   logic [29:0] sample;
 

@@ -122,9 +122,11 @@ module norfork_gate #(
   );
 
   // sample delay line
-  logic [13:0]           line_z [DEPTH];
-  logic [15:0]           line_h [DEPTH];
-  logic [EPOCH_BITS-1:0] line_epoch [DEPTH];
+  // packed, since each stage has a clock of its own and an unpacked array
+  // written under several clocks reads as a memory
+  logic [DEPTH-1:0][13:0]           line_z;
+  logic [DEPTH-1:0][15:0]           line_h;
+  logic [DEPTH-1:0][EPOCH_BITS-1:0] line_epoch;
 
   always_ff @(posedge stage_clk[1]) begin
     line_z[0]     <= in_z;

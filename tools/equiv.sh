@@ -56,6 +56,8 @@ cp -r "$stages" "$run_dir/in/stages"
   echo "clock: [clk, ring_clk]"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
+  # the layout copies each register group's clock gate
+  echo "cloned_gates: allow"
   echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: ${EQUIV_BUDGET_S:-1200}"

@@ -29,8 +29,9 @@ Work files go to ``build/checks``.
      - synthesized netlist and placed netlist
    * - ``make slvt``
      - the SLVT cells are at most the specification's limit of 32% of the
-       placed standard cells
-     - placed DEF
+       standard cells, placed and routed, and the share of each threshold
+       voltage is printed
+     - placed and routed DEF
    * - ``make check``, ``make check_route``
      - utilization and aspect ratio, the grid repeating across the seam, the
        bus column and its keep-out, macro orientation R0 or MY, pin sides and
@@ -109,9 +110,10 @@ files.
 SLVT share
 ----------
 
-``make slvt`` counts the cells of the placed DEF by threshold voltage. Taps,
-fill cells, decaps and the SRAMs are left out of the count. The script also
-reads a gate netlist, where it counts the same cells.
+``make slvt`` counts the cells of the placed and the routed DEF by threshold
+voltage (RVT, LVT and SLVT) and prints the share of each. Taps, fill cells,
+decaps and the SRAMs are left out of the count. The script also reads a gate
+netlist, where it counts the same cells.
 
 Reset simulation
 ----------------
@@ -255,6 +257,30 @@ coverage and mutant checks fail on a failed assertion. The mutant check
 simulates a flattened netlist, where only the checkers bound to the top's
 ports, the SRAM macros and the clock gate cells take part. The checkers and
 what each was seen to catch are listed in the testbench's own document.
+
+The register groups that release 2.1 gates (``norfork_group_gate``) take a
+checker of their own, ``tb/norfork_clock_gate_checks.sv``, in every RTL run
+of ``make bench``: each gate's enable is high in every cycle in which its
+group's clear is, and known from the first cycle after its clear or the clk
+reset ends. It fails on the five bad inputs of ``make
+clock_gate_check_bad``. It does not run in the sign-off command's benches,
+since the mutant check's flattened netlist holds no wrapper to bind to, nor
+on gate netlists, for the same reason. Its end-of-run line gives each
+gate's share of open cycles, from which the power estimates of run 026 were
+read.
+
+Power by unit and kind
+----------------------
+
+``scripts/power_table.py`` sums the power check's instance table
+(``power/instances.tsv`` of a whole sign-off run) by the top's units and by
+cell kind (registers, clock tree, clock gates, combinational cells, SRAMs),
+with leakage shown within each figure, for one run or two side by side. The
+kinds follow the check's own grouping (``power/clocks.log``). It fails on a
+missing file, an unknown group or an unparsed row. The instance table holds
+the block's cells and the SRAMs' Liberty power, and the check's total adds
+the specification's fixed SRAM figures, which the script prints from the
+run's report.
 
 Views
 -----

@@ -1007,3 +1007,80 @@ proc gate_slew {gate} {
   }
   return $slew
 }
+
+# worst lead of an SRAM clock pin over the scenes, where a negative lead is
+# a pin later than the latest register
+proc sram_least_lead {pin clock latest} {
+  set lead 1e9
+  foreach {scene high} $latest {
+    set lead [expr {min($lead, $high - [pin_arrival $pin $clock $scene])}]
+  }
+  return $lead
+}
+
+# With the register groups gated, the SRAM banks keep few free registers
+# around them, so an SRAM gate's nearest leaf may stand far off and the pin
+# lag the latest register (bank 14 by 2.5 ps, and the own check's skew at
+# 65.5 ps, on trial E). Such a gate is fed one level higher up the tree and
+# takes the size whose lead lies closest to the budget from below; the move
+# is kept only if it brings the pin ahead of the latest register.
+proc raise_late_srams {clock scenes sizes budget floor} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set latest {}
+  foreach scene $scenes {
+    lassign [arrival_summary [register_arrivals $clock $scene]] mean low high
+    lappend latest $scene $high
+  }
+  set raised 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk"]
+    if {$clock ni [lmap object [get_property $pin clocks] {get_name $object}]} {
+      continue
+    }
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set lead [sram_least_lead $pin $clock $latest]
+    if {$lead >= $floor} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set higher [[[$driver getInst] findITerm A] getNet]
+    set original [[$gate getMaster] getName]
+    $clock_pin disconnect
+    $clock_pin connect $higher
+    set best {}
+    foreach size $sizes {
+      $gate swapMaster [$db findMaster $size]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::sram_gate_slew_limit} {
+        continue
+      }
+      set least [sram_least_lead $pin $clock $latest]
+      set most [sram_lead $pin $clock $latest]
+      if {$most <= $budget && ($best eq {} || $least > [lindex $best 1])} {
+        set best [list $size $least]
+      }
+    }
+    if {$best eq {} || [lindex $best 1] <= $lead} {
+      $gate swapMaster [$db findMaster $original]
+      $clock_pin disconnect
+      $clock_pin connect $feed
+      puts [format "raise_late_srams: %s kept at %s, lead %.1f ps" [$inst getName] [$feed getName] $lead]
+      continue
+    }
+    $gate swapMaster [$db findMaster [lindex $best 0]]
+    remove_idle_buffers $feed $higher
+    incr raised
+    puts [format "raise_late_srams: %s fed from %s (%s), lead %.1f to %.1f ps" [$inst getName] [$higher getName] \
+      [lindex $best 0] $lead [lindex $best 1]]
+  }
+  puts "raise_late_srams: $clock: $raised SRAM clock gates fed higher"
+}

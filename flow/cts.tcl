@@ -314,6 +314,7 @@ detailed_placement
 estimate_parasitics -placement
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
 limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
+raise_late_srams clk {ss ff} $sram_gate_sizes $sram_skew_budget $sram_lead_floor
 balance_group_gates clk {ss ff} $group_gate_sizes
 detailed_placement
 estimate_parasitics -placement

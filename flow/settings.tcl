@@ -130,6 +130,8 @@ set sram_clock_lead 1
 # wider than the midway figures, so the budget keeps 4 ps from the
 # specification's 60.
 set sram_skew_budget 42.0
+# They lead it by at least this much (ps).
+set sram_lead_floor 5.0
 # Each SRAM's clock gate is placed at this size, and limit_sram_lead chooses
 # from the list below. Sign-off holds clock pins to 60 ps of slew at the
 # typical corner; the gates are held to that at SS (release 1.1, run 018).

@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
 # usage: tools/equiv.sh NETLIST STAGES RUN_DIR TOP LANES THREADS RTL...
+# With EQUIV_SYNTH set to the synthesized netlist, NETLIST is a layout
+# netlist, which is proved equal to the synthesized one register by register,
+# and the synthesized one to the RTL.
 set -euo pipefail
 
 netlist=$1
@@ -39,6 +42,11 @@ gatesyn ref --top "$top" -G LANES="$lanes" "${lib_args[@]}" \
 
 # The scan outputs are tied low in the RTL and carry the chains in the
 # layout, so they are taken off both sides.
+layout_netlist=""
+if [ -n "${EQUIV_SYNTH:-}" ]; then
+  layout_netlist=$netlist
+  netlist=$EQUIV_SYNTH
+fi
 python3 scripts/remove_ports.py "$netlist" "$run_dir/in/net.v" --top "$top" --port scan_out
 cp -r "$stages" "$run_dir/in/stages"
 
@@ -56,8 +64,6 @@ cp -r "$stages" "$run_dir/in/stages"
   echo "clock: [clk, ring_clk]"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
-  # the layout copies each register group's clock gate
-  echo "cloned_gates: allow"
   echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: ${EQUIV_BUDGET_S:-1200}"
@@ -65,11 +71,46 @@ cp -r "$stages" "$run_dir/in/stages"
   echo "log_file: eqcheck.log"
 } > "$run_dir/job.yaml"
 
-# proof
-cd "$run_dir"
-start=$(date +%s)
+# The layout keeps every register and its name, and copies each register
+# group's clock gate, so its netlist is compared with the synthesized one
+# register by register, with copies of clock gates allowed.
+if [ -n "$layout_netlist" ]; then
+  mkdir -p "$run_dir/layout/in"
+  cp "$run_dir/in/net.v" "$run_dir/layout/in/synth.v"
+  python3 scripts/remove_ports.py "$layout_netlist" "$run_dir/layout/in/layout.v" --top "$top" --port scan_out
+  {
+    echo "input_paths:"
+    echo "  - ['in/synth.v', '$run_dir/in/ref.v.boxes']"
+    echo "  - ['in/layout.v', '$run_dir/in/ref.v.boxes']"
+    echo "verilog_design1_top: $top"
+    echo "verilog_design2_top: $top"
+    echo "liberty_files: [$(echo "$libs" | paste -sd, | sed 's/,/, /g')]"
+    echo "registers: paired"
+    echo "mode: strict"
+    echo "clock: [clk, ring_clk]"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0}"
+    echo "cloned_gates: allow"
+    echo "threads: $threads"
+    echo "budget_wall_s: ${EQUIV_BUDGET_S:-1200}"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+  } > "$run_dir/layout/job.yaml"
+fi
+
+# proofs
+run_job() {
+  local folder=$1 label=$2 start status=0
+  start=$(date +%s)
+  (cd "$folder" && eqcheck --config job.yaml > verdict.log 2>&1) || status=$?
+  grep -h "Verdict:" "$folder/verdict.log" || tail -5 "$folder/verdict.log"
+  echo "equiv: $label exit $status after $(( $(date +%s) - start )) s, $folder"
+  return "$status"
+}
+
 status=0
-eqcheck --config job.yaml > verdict.log 2>&1 || status=$?
-grep -h "Verdict:" verdict.log || tail -5 verdict.log
-echo "equiv: exit $status after $(( $(date +%s) - start )) s, $run_dir"
+run_job "$run_dir" "RTL against $(basename "$netlist")" || status=$?
+if [ -n "$layout_netlist" ]; then
+  run_job "$run_dir/layout" "$(basename "$netlist") against $(basename "$layout_netlist")" || status=$?
+fi
 exit "$status"

@@ -128,8 +128,9 @@ stage_netlist = $(if $(filter synth,$(1)),$(NETLIST),$(CHECKS)/netlists/$(1).v)
 EQUIV_STAGE ?= synth
 EQUIV_NETLIST := $(call stage_netlist,$(EQUIV_STAGE))
 
-equiv: $(EQUIV_NETLIST) tools/equiv.sh scripts/remove_ports.py
-	$(EQUIV) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(CHECKS)/equiv/$(EQUIV_STAGE) $(TOP) $(LANES) $(CHECK_THREADS) $(RTL)
+# A layout netlist is proved equal to the synthesized one, and that to the RTL.
+equiv: $(EQUIV_NETLIST) $(NETLIST) tools/equiv.sh scripts/remove_ports.py
+	$(if $(filter synth,$(EQUIV_STAGE)),,EQUIV_SYNTH=$(NETLIST)) $(EQUIV) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(CHECKS)/equiv/$(EQUIV_STAGE) $(TOP) $(LANES) $(CHECK_THREADS) $(RTL)
 
 # pixel bus flop rows
 bus_flops: $(NETLIST) $(PLACED_NETLIST)

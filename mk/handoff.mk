@@ -57,9 +57,9 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(HANDOFF_SCAN_CHAINS)
 # The netlist handed off is the one that the equivalence check proves. The
 # final stage only adds fill and tap cells, so the final netlist less those
 # must equal it line for line.
-$(HANDOFF_WORK)/equiv.md5: $(HANDOFF_NETLIST) $(HANDOFF_RTL) tools/equiv.sh scripts/remove_ports.py
+$(HANDOFF_WORK)/equiv.md5: $(HANDOFF_NETLIST) $(NETLIST) $(HANDOFF_RTL) tools/equiv.sh scripts/remove_ports.py
 	@mkdir -p $(HANDOFF_WORK)
-	$(EQUIV) $(HANDOFF_NETLIST) $(HANDOFF_HINTS) $(HANDOFF_WORK)/equiv $(TOP) $(LANES) $(CHECK_THREADS) $(HANDOFF_RTL)
+	EQUIV_SYNTH=$(NETLIST) $(EQUIV) $(HANDOFF_NETLIST) $(HANDOFF_HINTS) $(HANDOFF_WORK)/equiv $(TOP) $(LANES) $(CHECK_THREADS) $(HANDOFF_RTL)
 	md5sum $(HANDOFF_NETLIST) > $@
 
 $(HANDOFF)/$(TOP).v: $(HANDOFF_WORK)/equiv.md5 $(HANDOFF_FINAL_NETLIST)

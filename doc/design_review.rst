@@ -283,7 +283,9 @@ are named as in the testbench description (``tb/README.rst``).
      - the bit-exact profile comparison in every bench run; the clock gate
        checker, which fails on its five bad inputs (``make
        clock_gate_check_bad``). The intake stages are open in 41 to 63% of
-       the workload's cycles. The power table by unit (runs 026 and 027).
+       the workload's cycles. The power table by unit (runs 026 and 027):
+       in run 027 the intake's gate, back-projection and tap fell from 2.32
+       to 1.62 mW.
    * - P4
      - The moment accumulators add in every slot, so held operands in a
        sparse segment's empty slots would add the last sample's products
@@ -301,7 +303,9 @@ are named as in the testbench description (``tb/README.rst``).
      - The port row stays on the free tree with multiplexer enables; only
        the 19 body words and the tail are gated.
      - the own clock tree check of the port rows at SS and FF (``make
-       clock_tree``), run 027.
+       clock_tree``). Open: in run 027 the profile row lies within -0.8 to
+       +6.9 ps at FF but up to +14.0 ps at SS, where every port row is late
+       after the ECO's slew repair of the group gates moved the mean.
    * - P6
      - The plan's power split added cell leakage to the kinds that already
        include it, and called 5.3 mW a fifth.

@@ -263,7 +263,8 @@ carry no signals of the block.
 With ideal supplies on the 36 M9 pin shapes of each rail, the block's static
 drop at SS was 1.23% on VDD and 1.40% on VSS in run 017 (release 1.0), at
 116.2 mW. Release 2.0 draws 63.3 mW on the same workload at 1.32 GHz and
-drops 1.73% on VDD and 1.87% on VSS (run 024). The SoC's grid and bumps may still drop at most 1.6% of the supply
+drops 1.73% on VDD and 1.87% on VSS (run 024). Release 2.1 draws 56.5 mW
+and drops 1.42% on VDD and 1.61% on VSS (run 027). The SoC's grid and bumps may still drop at most 1.6% of the supply
 up to the M9 straps on either rail, to keep the specification's 3% in all
 with release 1.0 too.
 

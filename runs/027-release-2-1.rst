@@ -91,12 +91,19 @@ Own checks
 ----------
 
 ``make signoff`` stopped at the own clock tree check, and the checks after
-it were run one by one on the same build. The equivalence (RTL against the
-synthesized netlist 30 s, that against the ECO netlist register by register
-5 s), bus flops, threshold shares, scan shift and capture on 16 chains and
-16,949 cells, the routed floorplan check and the four-state reset check on
-the ECO netlist passed; the results of the remaining targets are in the
-README. The clock tree check::
+it were run one by one on the same build. These passed: the equivalence
+(RTL against the synthesized netlist 30 s, that against the ECO netlist
+register by register 5 s), bus flops, threshold shares (SLVT 8.1% placed,
+4.1% routed), scan shift and capture on 16 chains and 16,949 cells, the
+routed floorplan check, the four-state reset check on the ECO netlist, the
+eleven bench runs on the RTL and four on the routed netlist, the bad inputs
+of both gate checkers and of the compare's unit bench, the views (within
+3.71 ps of the macro at every corner), the seam (clk hold +78.3 ps at FF
+with 8 ps of skew), the LEF pins against the 1.0 record, the negative pivot
+case and the mutant proofs, and the hand-off (12 files). The hand-off's own
+equivalence step had still compared the RTL with the ECO netlist directly,
+which the copies of the group gates leave undecided; it now goes through the
+synthesized netlist as ``make equiv`` does. The clock tree check::
 
     clock_tree: ss clk: 16102 pins (18 SRAM), insertion min 218.2 mean 252.6 max 294.9 ps, skew 76.7 ps, FAIL against 380 and 60 ps
     clock_tree: ss clk bus north: 280 registers from +0.1 to +13.2 ps of the mean, FAIL against 10 ps
@@ -119,3 +126,14 @@ The table by unit and cell kind is in the README. The block's own power
 fell from 28.1 to 21.3 mW, the registers from 12.2 to 7.4 mW and the clock
 tree from 6.0 to 5.0 mW, against 0.6 mW for the 263 clock gates. Leakage of
 the cells fell from 2.09 to 0.84 mW.
+
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit a905c82 with an empty HOME,
+beside this sign-off run, in 2,495 s. The ``ci:`` lines give the layout
+1,660 s from the start (the function checks and benches, 600 s, ran beside
+it), the early check 180 s, and the sign-off command's layout checks 650 s
+with the equivalence (38 s) beside them. The power check and the goals no
+longer run in CI. The time is over the 30-minute aim, and the layout sets
+most of it.

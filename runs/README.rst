@@ -20,13 +20,15 @@ The pictures ``norfork_rpt_placed.png`` and ``norfork_rpt_routed.png`` are
 drawn by ``make image`` and ``make route_image`` (``flow/image.tcl``) from the
 placed layout of run 012 and the routed layout of run 017, and
 ``norfork_rpt_routed_1_1.png`` by the make target of release 1.1 from its
-layout of run 019, and ``norfork_rpt_routed_2_0.png`` by ``make route_image``
-from the release 2.0 layout of run 024, each scaled to 540 pixels wide.
+layout of run 019, ``norfork_rpt_routed_2_0.png`` by ``make route_image``
+from the release 2.0 layout of run 024, and ``norfork_rpt_routed_2_1.png``
+the same way from the release 2.1 layout of run 027, each scaled to 540
+pixels wide.
 
 Runs 018 and 019 are the release 1.1 ECO on the routed database of run 017,
 read the same way. Area then includes the gates and the hold buffers of the
-ECO. From run 020 on, the rows are release 2.0 at 757.57 ps, read as from
-run 006 on, with the flow's setup and hold after the ECO stage.
+ECO. From run 020 on, the rows are release 2.0 and 2.1 at 757.57 ps, read as
+from run 006 on, with the flow's setup and hold after the ECO stage.
 
 ``release_1_0.md5`` holds the checksum of the routed netlist of release 1.0
 (run 017), and ``release_1_0_pins.json`` the pins of its abstract, which
@@ -235,3 +237,30 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 16,222
+   * - 025 trial A, three threshold voltages on the 2.0 RTL
+     - 2
+     - GDS
+     - +1.1
+     - 0
+     - +7.7
+     - not kept
+     - 0
+     - 16,540
+   * - 026 trial C, group clock gates on a tree of their own
+     - 2
+     - GDS
+     - -22.6
+     - -461.8
+     - +8.7
+     - 0
+     - 0
+     - 16,611
+   * - 027 release 2.1 sign-off
+     - 2
+     - GDS
+     - +0.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 16,559

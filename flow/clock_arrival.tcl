@@ -1084,36 +1084,3 @@ proc raise_late_srams {clock scenes sizes budget floor} {
   }
   puts "raise_late_srams: $clock: $raised SRAM clock gates fed higher"
 }
-
-# A group gate whose clock edge at its registers is slower than the limit
-# takes the smallest size that meets it, or else the largest. Trial G's
-# routed layout left 192 gated registers over the sign-off command's 60 ps
-# at TT, behind gates that the tree stage had sized on estimated wires.
-proc repair_group_gate_slew {sizes limit} {
-  set db [ord::get_db]
-  set repaired 0
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![is_group_gate $gate]} {
-      continue
-    }
-    set slew [gate_slew $gate]
-    if {$slew <= $limit} {
-      continue
-    }
-    set original [[$gate getMaster] getName]
-    set chosen [lindex $sizes end]
-    foreach size $sizes {
-      $gate swapMaster [$db findMaster $size]
-      if {[gate_slew $gate] <= $limit} {
-        set chosen $size
-        break
-      }
-    }
-    $gate swapMaster [$db findMaster $chosen]
-    incr repaired
-    puts [format "repair_group_gate_slew: %s %s to %s, slew %.1f to %.1f ps" [$gate getName] $original $chosen \
-      $slew [gate_slew $gate]]
-  }
-  puts "repair_group_gate_slew: $repaired group gates resized against $limit ps"
-  return $repaired
-}

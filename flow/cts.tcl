@@ -312,13 +312,10 @@ gather_port_leaves clk
 fence_bus_column
 detailed_placement
 estimate_parasitics -placement
-# The group gates are sized first, since they move the mean that the port
-# rows are held to (run 027).
-balance_group_gates clk {ss ff} $group_gate_sizes
-repair_group_gate_slew $group_gate_slew_sizes $group_gate_slew_limit
 balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
 limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
 raise_late_srams clk {ss ff} $sram_gate_sizes $sram_skew_budget $sram_lead_floor
+balance_group_gates clk {ss ff} $group_gate_sizes
 detailed_placement
 estimate_parasitics -placement
 read_sdc_at_each_mean $sdc_func {ss ff}

@@ -121,12 +121,6 @@ set group_gate_fanout 32
 set group_gate_span 30.0
 set group_gate_sizes {ICGx1_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
   ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-# Group gates are sized for clock slew in the tree stage against a tighter
-# limit than the leaves' (ps at SS, on estimated wires), and in the ECO stage
-# against the leaves' limit, from these sizes, weakest first.
-set group_gate_slew_limit 35.0
-set group_gate_slew_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L \
-  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set cts_ndr root_only
 set hold_margin 5
 set sram_clock_lead 1

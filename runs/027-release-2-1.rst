@@ -115,9 +115,14 @@ gate's delay, which pulled the earliest pin to 218.2 ps and the mean with
 it, so the port rows, held by their leaves near the old mean, now lie late.
 The first build of this run, before that repair, had not been measured by
 the own check; trial E (run 026's tree, before the gate copies were held to
-30 um) read 65.5 ps. The fix is to size the group gates for slew in the tree
-stage, before the port rows and the SRAM leads are balanced, and it is not
-yet made.
+30 um) read 65.5 ps. Sizing the group gates for slew in the tree stage, before the port rows and
+the SRAM leads are balanced (35 ps at SS on estimated wires), was tried on a
+fresh build of the same RTL: the tree stage resized 115 gates and read
+69.4 ps of skew at SS (earliest gated register 238.5 ps, port rows to
++16.3 ps) against 46.6 ps without it, so the change was reverted before
+routing. The stronger gates make their registers early, and no gate size
+both meets the slew and keeps the arrival; the gates need a slower path
+ahead of them, or the free leaves near them a faster one.
 
 Power
 -----

@@ -949,51 +949,401 @@ proc group_gap {pins clock means} {
 
 # Each group gate takes the size that brings the mean arrival of its
 # registers closest to the clock's mean, of those that keep the clock edge
-# at the pins it drives within the leaf slew limit. Up to eight registers a
-# group are timed, which follows a gate's size closely enough.
+# at the pins it drives within the leaf slew limit; where none does, the
+# size with the least slew. A gate whose registers still lie more than
+# group_gate_lead ahead of the mean is fed through a delay cell
+# (delay_group_gate). Up to eight registers a group are timed, which
+# follows a gate's size closely enough.
+proc group_sample {gate} {
+  set pins [gate_registers $gate]
+  if {[llength $pins] == 0} {
+    error "balance_group_gates: [$gate getName] drives no register"
+  }
+  set step [expr {max(1, [llength $pins] / 8)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  list [llength $pins] $sample
+}
+
+# sizes of a group gate that meet the leaf slew limit, each with its gap,
+# or else the one size with the least slew
+proc legal_gate_sizes {gate sample clock means sizes} {
+  set db [ord::get_db]
+  set legal {}
+  set least {}
+  foreach size $sizes {
+    $gate swapMaster [$db findMaster $size]
+    set slew [gate_slew $gate]
+    if {$least eq {} || $slew < [lindex $least 1]} {
+      set least [list $size $slew]
+    }
+    if {$slew <= $::leaf_slew_limit} {
+      lappend legal $size [group_gap $sample $clock $means]
+    }
+  }
+  if {[llength $legal] == 0} {
+    $gate swapMaster [$db findMaster [lindex $least 0]]
+    set legal [list [lindex $least 0] [group_gap $sample $clock $means]]
+  }
+  return $legal
+}
+
+# The net one level up the register tree from a sink's feed: the input net of
+# the tree buffer that drives it, or "" where the feed comes from no tree
+# buffer below the root.
+proc higher_feed {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || ![string match clkbuf_* [$buffer getName]]} {
+    return ""
+  }
+  return [[$buffer findITerm A] getNet]
+}
+
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
 proc balance_group_gates {clock scenes sizes} {
   set db [ord::get_db]
   set means [clock_means $clock $scenes]
   set changed 0
+  set delayed 0
   set worst 0.0
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![is_group_gate $gate]} {
-      continue
+  # gathered first, since a delay cell that is taken out would otherwise
+  # still stand in the list
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_group_gate $inst]} {
+      lappend gates $inst
     }
-    set pins [gate_registers $gate]
-    if {[llength $pins] == 0} {
-      error "balance_group_gates: [$gate getName] drives no register"
-    }
-    set step [expr {max(1, [llength $pins] / 8)}]
-    set sample {}
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-      lappend sample [lindex $pins $index]
-    }
+  }
+  foreach gate $gates {
+    lassign [group_sample $gate] count sample
     set original [[$gate getMaster] getName]
     set gap [group_gap $sample $clock $means]
-    set best $original
-    set best_gap $gap
-    foreach size $sizes {
-      $gate swapMaster [$db findMaster $size]
-      if {[gate_slew $gate] > $::leaf_slew_limit} {
-        continue
-      }
-      set trial [group_gap $sample $clock $means]
-      if {abs($trial) < abs($best_gap)} {
+    set best {}
+    set best_gap {}
+    foreach {size trial} [legal_gate_sizes $gate $sample $clock $means $sizes] {
+      if {$best eq {} || abs($trial) < abs($best_gap) - 0.5} {
         set best $size
         set best_gap $trial
       }
     }
     $gate swapMaster [$db findMaster $best]
+    set note ""
+    # A gate whose registers lie late at every size is fed a level higher,
+    # if some size or delay cell then comes closer.
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set higher [higher_feed $clock_pin]
+    if {$best_gap > 2 * $::group_gate_lead && $higher ne ""} {
+      move_sink $clock_pin $higher
+      set lifted {}
+      foreach {size trial} [legal_gate_sizes $gate $sample $clock $means $sizes] {
+        if {$lifted eq {} || abs($trial) < abs([lindex $lifted 1]) - 0.5} {
+          set lifted [list $size $trial]
+        }
+      }
+      $gate swapMaster [$db findMaster [lindex $lifted 0]]
+      set lifted_note " fed from [$higher getName]"
+      if {[lindex $lifted 1] < -$::group_gate_lead} {
+        lassign [delay_group_gate $gate $sample $clock $means $sizes [lindex $lifted 1]] size trial note
+        set lifted [list $size $trial]
+        append lifted_note $note
+      }
+      if {abs([lindex $lifted 1]) < abs($best_gap) - 1.0} {
+        lassign $lifted best best_gap
+        set note $lifted_note
+        incr delayed
+      } else {
+        set own [$clock_pin getNet]
+        set driver [$own getFirstOutput]
+        if {$driver ne "NULL" && [string match *_clock_delay [[$driver getInst] getName]]} {
+          set delay [$driver getInst]
+          move_sink $clock_pin $feed
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $own
+        } else {
+          move_sink $clock_pin $feed
+        }
+        $gate swapMaster [$db findMaster $best]
+      }
+    }
+    set behind [[$clock_pin getNet] getFirstOutput]
+    set behind [expr {$behind ne "NULL" && [string match *_clock_delay [[$behind getInst] getName]]}]
+    if {($best_gap < -$::group_gate_lead || ($behind && abs($best_gap) > $::group_gate_lead)) && $note eq ""} {
+      lassign [delay_group_gate $gate $sample $clock $means $sizes $best_gap] best best_gap note
+      if {$note ne ""} {
+        incr delayed
+      }
+    }
     if {$best ne $original} {
       incr changed
     }
     set worst [expr {abs($best_gap) > abs($worst) ? $best_gap : $worst}]
-    puts [format "balance_group_gates: %s %s to %s, %d registers %+.1f to %+.1f ps from the mean" [$gate getName] \
-      $original $best [llength $pins] $gap $best_gap]
+    puts [format "balance_group_gates: %s %s to %s%s, %d registers %+.1f to %+.1f ps from the mean, slew %.1f ps" \
+      [$gate getName] $original $best $note $count $gap $best_gap [gate_slew $gate]]
   }
-  puts [format "balance_group_gates: %s: %d group gates resized, worst gap %+.1f ps" $clock $changed $worst]
+  puts [format "balance_group_gates: %s: %d group gates resized, %d fed anew, worst gap %+.1f ps" \
+    $clock $changed $delayed $worst]
   return $changed
+}
+
+# A group gate fed through a delay cell from its leaf. Each delay cell is
+# tried with the three weakest gate sizes that meet the slew limit; the cell
+# stays only if it brings the registers closer to the mean. A gate that is
+# balanced again keeps its delay cell and tries every size once more.
+proc delay_group_gate {gate sample clock means sizes gap} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock_pin [$gate findITerm CLK]
+  set delayed [$clock_pin getNet]
+  set driver [$delayed getFirstOutput]
+  set name "[string map {\\ {} \[ _ \] _ . _} [$gate getName]]_clock_delay"
+  set original_gate [[$gate getMaster] getName]
+  if {$driver ne "NULL" && [[$driver getInst] getName] eq $name} {
+    set delay [$driver getInst]
+    set added 0
+  } else {
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $::leaf_delay_cells 0]] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$delay findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set added 1
+  }
+  set original_delay [[$delay getMaster] getName]
+  set best {}
+  foreach delay_size $::leaf_delay_cells {
+    $delay swapMaster [$db findMaster $delay_size]
+    foreach {size trial} [lrange [legal_gate_sizes $gate $sample $clock $means $sizes] 0 5] {
+      if {$best eq {} || abs($trial) < abs([lindex $best 2]) - 0.5} {
+        set best [list $delay_size $size $trial]
+      }
+    }
+  }
+  lassign $best delay_size size trial
+  if {!$added} {
+    # a gate balanced again also tries its feed without the delay cell
+    set feed [[$delay findITerm A] getNet]
+    move_sink $clock_pin $feed
+    foreach {bypass_size bypass_trial} [legal_gate_sizes $gate $sample $clock $means $sizes] {
+      if {abs($bypass_trial) < abs($trial) - 1.0} {
+        set trial $bypass_trial
+        set size $bypass_size
+        set delay_size {}
+      }
+    }
+    if {$delay_size eq {}} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      $gate swapMaster [$db findMaster $size]
+      return [list $size $trial " without its delay cell"]
+    }
+    move_sink $clock_pin $delayed
+  }
+  if {$added && abs($trial) >= abs($gap) - 1.0} {
+    # no delay cell comes closer: the gate keeps its feed
+    set feed [[$delay findITerm A] getNet]
+    set own [[$delay findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $own
+    $gate swapMaster [$db findMaster $original_gate]
+    return [list $original_gate $gap ""]
+  }
+  $delay swapMaster [$db findMaster $delay_size]
+  $gate swapMaster [$db findMaster $size]
+  return [list $size $trial " behind $delay_size"]
+}
+
+# Tree buffers left driving nothing, once the gates and leaves below them
+# are fed elsewhere, are removed, up the tree while their feeds empty too.
+proc remove_dangling_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "remove_dangling_clock_buffers: $removed tree buffers that drove nothing removed"
+  return $removed
+}
+
+# Clock buffers of the register tree whose edge at the pins they drive is
+# slower than the limit are sized up, to the first size of the list that
+# meets it, or else the largest. Group gates sized after the tree load their
+# leaves: on run 027 leaves that fed gates reached 105 ps at SS, and the
+# registers below one such leaf lay 31 ps after the mean.
+proc repair_tree_slew {clock sizes limit} {
+  set db [ord::get_db]
+  set repaired 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set input [get_pins -quiet "[$inst getName]/A"]
+    if {$input eq "" || $clock ni [lmap object [get_property $input clocks] {get_name $object}]} {
+      continue
+    }
+    set slew [output_slew $inst]
+    if {$slew <= $limit || $index == [llength $sizes] - 1} {
+      continue
+    }
+    set chosen $master
+    foreach size [lrange $sizes [expr {$index + 1}] end] {
+      $inst swapMaster [$db findMaster $size]
+      set chosen $size
+      if {[output_slew $inst] <= $limit} {
+        break
+      }
+    }
+    incr repaired
+    puts [format "repair_tree_slew: %s %s to %s, slew %.1f to %.1f ps" [$inst getName] $master $chosen \
+      $slew [output_slew $inst]]
+  }
+  puts "repair_tree_slew: $clock: $repaired tree buffers sized up against $limit ps"
+  return $repaired
+}
+
+# Leaves of the register tree that drive no port register and whose
+# registers lie further than the limit (ps) from the mean, at either scene,
+# take the size that brings them closest, within the slew limit: a larger
+# one where they are late, and a smaller one where they are early. A leaf
+# still late is fed a level higher. On run 027 the registers of three leaves
+# below an overloaded feed lay up to 31 ps after the mean at SS; on trial K
+# the middle bus row lay 20 ps before it, below branches that the port rows'
+# sizing had made stronger.
+proc balance_late_leaves {clock scenes sizes limit} {
+  set db [ord::get_db]
+  set means [clock_means $clock $scenes]
+  set ports [dict create]
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set input [get_pins -quiet "[$inst getName]/A"]
+    if {$input eq "" || $clock ni [lmap object [get_property $input clocks] {get_name $object}]} {
+      continue
+    }
+    set pins {}
+    set port 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_master [[$load getMaster] getName]
+      if {[string match SDF* $load_master] || [string match DFF* $load_master]} {
+        set name "[$load getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $ports [string map {\\ {}} $name]]} {
+          set port 1
+        }
+        lappend pins [get_pins $name]
+      }
+    }
+    if {$port || [llength $pins] == 0} {
+      continue
+    }
+    set gap [group_gap $pins $clock $means]
+    if {abs($gap) <= $limit} {
+      continue
+    }
+    set best $master
+    set best_gap $gap
+    if {$gap > 0} {
+      set trials [lrange $sizes [expr {$index + 1}] end]
+    } else {
+      set trials [lreverse [lrange $sizes 0 [expr {$index - 1}]]]
+    }
+    foreach size $trials {
+      $inst swapMaster [$db findMaster $size]
+      if {[output_slew $inst] > $::leaf_slew_limit} {
+        continue
+      }
+      set trial [group_gap $pins $clock $means]
+      if {abs($trial) < abs($best_gap) - 0.5} {
+        set best $size
+        set best_gap $trial
+      }
+    }
+    $inst swapMaster [$db findMaster $best]
+    # still late: fed a level higher, at the size that comes closest
+    set note ""
+    set input_pin [$inst findITerm A]
+    set feed [$input_pin getNet]
+    set higher [higher_feed $input_pin]
+    if {$best_gap > $limit && $higher ne ""} {
+      move_sink $input_pin $higher
+      set lifted {}
+      foreach size $sizes {
+        $inst swapMaster [$db findMaster $size]
+        if {[output_slew $inst] > $::leaf_slew_limit} {
+          continue
+        }
+        set trial [group_gap $pins $clock $means]
+        if {$lifted eq {} || abs($trial) < abs([lindex $lifted 1]) - 0.5} {
+          set lifted [list $size $trial]
+        }
+      }
+      if {$lifted ne {} && abs([lindex $lifted 1]) < abs($best_gap) - 1.0} {
+        lassign $lifted best best_gap
+        set note " fed from [$higher getName]"
+      } else {
+        move_sink $input_pin $feed
+      }
+      $inst swapMaster [$db findMaster $best]
+    }
+    if {$best ne $master || $note ne ""} {
+      incr resized
+    }
+    puts [format "balance_late_leaves: %s %s to %s%s, %d registers %+.1f to %+.1f ps from the mean" [$inst getName] \
+      $master $best $note [llength $pins] $gap $best_gap]
+  }
+  puts "balance_late_leaves: $clock: $resized leaves resized or fed higher"
+  return $resized
 }
 
 # worst clock slew at the pins that a group gate drives

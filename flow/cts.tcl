@@ -307,15 +307,29 @@ report_clock_arrivals {ss ff}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# group gates to the mean arrival, within the slew limit, and the leaves
+# that feed them sized for their new load; then the gates once more, since
+# a stronger leaf moves them. The port rows come after, against the mean
+# that the gates leave (on run 027 the gates, sized after the rows, moved
+# the rows by 2 ps).
+balance_group_gates clk {ss ff} $group_gate_sizes
+repair_tree_slew clk $leaf_sizes $leaf_slew_limit
+balance_late_leaves clk {ss ff} $leaf_sizes $late_leaf_limit
+repair_tree_slew clk $leaf_sizes $leaf_slew_limit
+balance_group_gates clk {ss ff} $group_gate_sizes
+
 # port registers to the mean arrival
 gather_port_leaves clk
 fence_bus_column
 detailed_placement
 estimate_parasitics -placement
-balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance
+balance_port_leaves clk {ss ff} $port_leaf_sizes $port_tolerance
+# The port rows' branch sizing also moves the other leaves below those
+# branches; they are brought back before the SRAM gates are set.
+balance_late_leaves clk {ss ff} $leaf_sizes $late_leaf_limit
+remove_dangling_clock_buffers
 limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
 raise_late_srams clk {ss ff} $sram_gate_sizes $sram_skew_budget $sram_lead_floor
-balance_group_gates clk {ss ff} $group_gate_sizes
 detailed_placement
 estimate_parasitics -placement
 read_sdc_at_each_mean $sdc_func {ss ff}

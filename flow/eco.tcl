@@ -89,9 +89,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   set before [cell_state]
   global_route -start_incremental
-  balance_port_leaves clk {ss ff} $leaf_sizes $port_tolerance 0
-  limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
   repair_group_gate_slew $group_gate_slew_sizes $leaf_slew_limit
+  repair_tree_slew clk $leaf_sizes $leaf_slew_limit
+  balance_port_leaves clk {ss ff} $port_leaf_sizes $port_tolerance 0
+  balance_late_leaves clk {ss ff} $leaf_sizes $late_leaf_limit
+  limit_sram_lead clk {ss ff} $sram_gate_sizes $sram_skew_budget
   if {$setup >= 0 && $hold >= 0 && $before eq [cell_state]} {
     global_route -end_incremental
     break

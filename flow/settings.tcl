@@ -150,6 +150,13 @@ set setup_margin 15
 # (ps, at the slow corner) is not taken.
 set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set port_tolerance 2.0
+# The port leaves also take the SLVT twins of those sizes. The port rows' branches
+# are a level or two deeper than the gated trees that set most of the mean,
+# and their cell delay grows more from FF to SS: on run 027's routed layout
+# they lay +7.5 ps from the mean at SS and -4.2 ps at FF on average, which
+# left no size of an LVT leaf within 10 ps at both. An SLVT cell's delay grows
+# less from FF to SS (BUFx12f 1.62 times against 1.69 in the Liberty).
+set port_leaf_sizes [concat $leaf_sizes [lmap size $leaf_sizes {string map {_L _SL} $size}]]
 # The flow moves each port budget by the offset of its reference register
 # from each corner's mean and by this much more (ps); see read_sdc_at_each_mean.
 # The flow's extraction and sign-off's gave hold on one input 2.6 ps apart
@@ -157,6 +164,15 @@ set port_tolerance 2.0
 set port_reference_guard 2.0
 set leaf_slew_limit 45.0
 set leaf_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# A group gate whose registers lie earlier than this (ps) from the mean at
+# the best size that meets the slew limit is fed through one of the delay
+# cells above. On run 027 the tree stage kept gates at sizes over the limit
+# (up to 99.6 ps at SS), the ECO stage then sized them up for the sign-off
+# command's clock slew, and their registers came 27 ps early.
+set group_gate_lead 4.0
+# Leaves whose registers lie later than this (ps) from the mean are sized
+# up (balance_late_leaves).
+set late_leaf_limit 12.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing

@@ -303,9 +303,10 @@ are named as in the testbench description (``tb/README.rst``).
      - The port row stays on the free tree with multiplexer enables; only
        the 19 body words and the tail are gated.
      - the own clock tree check of the port rows at SS and FF (``make
-       clock_tree``). Open: in run 027 the profile row lies within -0.8 to
-       +6.9 ps at FF but up to +14.0 ps at SS, where every port row is late
-       after the ECO's slew repair of the group gates moved the mean.
+       clock_tree``). In run 028 the profile row lies within -0.7 to +2.5 ps
+       of the mean at SS and -1.8 to +2.0 ps at FF (in run 027 it reached
+       +14.0 ps at SS, after the ECO's slew repair of the group gates moved
+       the mean; ``runs/028-clock-tree-repair.rst``).
    * - P6
      - The plan's power split added cell leakage to the kinds that already
        include it, and called 5.3 mW a fifth.
@@ -313,7 +314,7 @@ are named as in the testbench description (``tb/README.rst``).
      - Leakage is shown within each kind; the goal is a cut of 5.3 mW (19%)
        to 58 mW.
      - ``scripts/power_table.py`` on the power check's instance tables of
-       runs 024 and 027 (the 2.0 against 2.1 table in the README).
+       runs 024 and 028 (the 2.0 against 2.1 table in the README).
 
 The four-lane build's workload run (``make latency4`` on commit 3636e93) gave
 a profile latency of 14,611 cycles against the specification's 23,000. The seam check of run 017 met ``clk`` hold at FF by

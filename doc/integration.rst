@@ -131,37 +131,47 @@ latency. The models also give the latency itself, as the least and greatest
 clock tree path of each clock pin, so that the SoC can balance the macro's
 clock pins against its own registers. The figures below are the rising edge
 from an ideal edge at the pin with the least input slew of the tables, read
-from the views of release 2.0 (run 024), 1.1 (run 019) and 1.0 (run 017)
-with the derates that the views contain. The least ``clk`` latency is that of
+from the views of release 2.1 (run 028), 2.0 (run 024), 1.1 (run 019) and
+1.0 (run 017) with the derates that the views contain. The least ``clk`` latency is that of
 an SRAM clock pin, which release 1.1 clocks 6 to 7 ps later than release 1.0.
 Release 2.0's tree is new, and its greatest ``clk`` latency is 3 to 8 ps
-above that of release 1.1.
+above that of release 1.1. Release 2.1's greatest ``clk`` latency lies 1 ps below to 4 ps
+above that of 2.0, and its ``ring_clk`` latency 17 to 28 ps above it; the
+cause of the later ring tree has not been read.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - ``clk``, 2.1 (ps)
      - ``clk``, 2.0 (ps)
      - ``clk``, 1.1 (ps)
      - ``clk``, 1.0 (ps)
+     - ``ring_clk``, 2.1 (ps)
      - ``ring_clk``, 2.0 (ps)
      - ``ring_clk``, 1.0 and 1.1 (ps)
    * - SS
+     - 221.2 to 276.3
      - 219.5 to 272.3
      - 219.7 to 266.9
      - 213.4 to 264.8
+     - 185.8 to 198.0
      - 159.1 to 170.2
      - 164.0 to 175.9
    * - TT
+     - 166.3 to 208.8
      - 162.9 to 210.1
      - 168.6 to 202.1
      - 162.3 to 202.1
+     - 145.7 to 155.3
      - 125.8 to 134.6
      - 129.5 to 138.8
    * - FF
+     - 135.7 to 176.1
      - 130.6 to 175.7
      - 139.9 to 172.4
      - 133.1 to 172.4
+     - 122.9 to 131.3
      - 106.7 to 114.3
      - 109.1 to 117.9
 
@@ -173,9 +183,10 @@ instance to the north flop row of the next without logic. The SoC's tree must
 bring each clock to the clock pins of two abutted instances within 8 ps of
 each other, at every corner. This is the skew that the seam check assumes.
 It adds the skew to the clock uncertainty for setup and for hold, so it
-counts whichever instance is clocked later. On the views of release 2.0
-(run 024) the tightest seam path is hold of ``clk`` at FF, with +67.8 ps of
-slack at this skew (+66.8 ps on those of release 1.1, run 019). That margin belongs to the check's result and does not widen the 8 ps
+counts whichever instance is clocked later. On the views of release 2.1
+(run 028) the tightest seam path is hold of ``clk`` at FF, with +87.8 ps of
+slack at this skew (+67.8 ps on those of release 2.0, run 024, and +66.8 ps
+on those of release 1.1, run 019). That margin belongs to the check's result and does not widen the 8 ps
 that the SoC must meet.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and may be driven per instance.
@@ -263,20 +274,20 @@ carry no signals of the block.
 With ideal supplies on the 36 M9 pin shapes of each rail, the block's static
 drop at SS was 1.23% on VDD and 1.40% on VSS in run 017 (release 1.0), at
 116.2 mW. Release 2.0 draws 63.3 mW on the same workload at 1.32 GHz and
-drops 1.73% on VDD and 1.87% on VSS (run 024). Release 2.1 draws 56.5 mW
-and drops 1.42% on VDD and 1.61% on VSS (run 027). The SoC's grid and bumps may still drop at most 1.6% of the supply
+drops 1.73% on VDD and 1.87% on VSS (run 024). Release 2.1 draws 56.9 mW
+and drops 1.90% on VDD and 1.76% on VSS (run 028). The SoC's grid and bumps may still drop at most 1.1% of the supply
 up to the M9 straps on either rail, to keep the specification's 3% in all
 with release 1.0 too.
 
 Hand-off
 --------
 
-``make handoff`` collects the views of release 2.0, built from its final
+``make handoff`` collects the views of release 2.1, built from its final
 database, in ``build/handoff``, with the checksums of every file in
 ``norfork_rpt.md5``. They are built from the checkout and none is
 committed. The pins, outline and grid are those of release 1.0 (``make
 lef_pins``), so an SoC floorplan made with an earlier abstract holds. The
-clock latency table above gives the release 2.0 views' figures beside those
+clock latency table above gives the release 2.1 views' figures beside those
 of the earlier releases.
 
 .. list-table::

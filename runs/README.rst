@@ -22,7 +22,7 @@ placed layout of run 012 and the routed layout of run 017, and
 ``norfork_rpt_routed_1_1.png`` by the make target of release 1.1 from its
 layout of run 019, ``norfork_rpt_routed_2_0.png`` by ``make route_image``
 from the release 2.0 layout of run 024, and ``norfork_rpt_routed_2_1.png``
-the same way from the release 2.1 layout of run 027, each scaled to 540
+the same way from the release 2.1 layout of run 028, each scaled to 540
 pixels wide.
 
 Runs 018 and 019 are the release 1.1 ECO on the routed database of run 017,
@@ -264,3 +264,12 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 16,559
+   * - 028 release 2.1 clock tree repair and sign-off
+     - 2
+     - GDS
+     - +6.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 16,538

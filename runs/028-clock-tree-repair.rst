@@ -207,6 +207,14 @@ layout sets most of it, and the tree stage took 20.5 minutes of it.
 Release run
 -----------
 
-``signoff run signoff/norfork_rpt.toml --release`` was started on run 028's
-build (the fresh clone, with the record that the run wrote). Until its
-result stands in this section, release 2.1 is not signed off.
+``signoff run signoff/norfork_rpt.toml --release -j 8`` ran on run 028's
+build (the fresh clone, with the record that the run wrote), in 2,035 s::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS norfork_rpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.1 is signed off at commit 0394244. The release run's equivalence
+check notes that it is not a full proof: 1,012 of 52,539 compare points
+rest on 20,000 random cycles (``u_intake.u_backproj.s2_dvb_hi`` and others);
+the own equivalence check (``make equiv``) proved the routed netlist through
+the synthesized one.

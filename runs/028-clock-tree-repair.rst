@@ -208,7 +208,7 @@ Release run
 -----------
 
 ``signoff run signoff/norfork_rpt.toml --release -j 8`` ran on run 028's
-build (the fresh clone, with the record that the run wrote), in 2,035 s::
+build (the fresh clone, with the record that the run wrote), in 1,986 s::
 
     PASS  record       18 of 18 items passed
     SIGNOFF PASS norfork_rpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

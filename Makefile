@@ -200,7 +200,7 @@ early: $(BUILD)/place.def
 # routed netlist beside the layout checks, four threads or jobs a side.
 LAYOUT_CHECKS_ONLY := lock,design,slack,routing,placement,macros,grid
 
-CI_FUNCTION := function bench gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
+CI_FUNCTION := function bench arm_bench gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
 
 # each step's wall time, for the run record
 since = $$(( $$(date +%s) - $(1) ))
@@ -216,7 +216,7 @@ ci: cases registers
 	test $$layout -eq 0 && $(MAKE) early; early=$$?; \
 	echo "ci: early check $(call since,$$step) s"; \
 	wait $$function; function=$$?; \
-	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^gate_check_bad|^clock_gate_check_bad|^fp_ge|^ci:" $(SIGNOFF_OUT)/function.log; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^bench|^arm_|^gate_check_bad|^clock_gate_check_bad|^fp_ge|^ci:" $(SIGNOFF_OUT)/function.log; \
 	test $$layout -eq 0 && test $$early -eq 0 && test $$function -eq 0
 	@start=$$(date +%s); \
 	( $(MAKE) equiv EQUIV_STAGE=eco CHECK_THREADS=4; status=$$?; echo "ci: equivalence $(call since,$$start) s"; exit $$status ) \
@@ -240,7 +240,7 @@ signoff: layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree check_route
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) bench bench_gates gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
+	$(MAKE) bench bench_gates arm_bench gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
 	$(MAKE) views_check seam_check lef_pins mutant_proofs
 	$(MAKE) handoff
 

@@ -204,3 +204,49 @@ clock_gate_check_bad: $(CLOCK_GATE_RTL) $(SIM_MODELS) $(BENCH_CHECKS) $(BENCH_FI
 	$(call clock_gate_bad_run,never_judges,no cycle was checked)
 	$(call clock_gate_bad_run,reset_unseen,clk reset never seen high)
 	$(call clock_gate_bad_run,gate_count,bound to [0-9]+ gates$(comma) not [0-9]+)
+
+# Frames whose first own beat arrives in the cycle of fit_done, so that they
+# start in the first armed cycle while the solver gate is still open, on the
+# RTL with two lanes and on a copy of the top with four, with the checkers of
+# tb/norfork_assertions.sv bound. The bench reads fit_done inside the design,
+# so it runs here and not in the sign-off command's mutant check.
+ARM := $(BENCH)/arm
+ARM_BENCH := tb/norfork_arm_tb.sv
+ARM_CHECKS := tb/norfork_assertions.sv
+ARM_LANES4 := $(ARM)/lanes4/norfork_rpt.sv
+
+.PHONY: arm_bench
+
+$(ARM_LANES4): rtl/norfork_rpt.sv
+	@mkdir -p $(dir $@)
+	sed 's/parameter int LANES = 2/parameter int LANES = 4/' $< > $@
+	grep -q 'parameter int LANES = 4' $@
+
+# file list, lanes and case
+define arm_run
+	@$(bench_verdict) \
+	log=$(ARM)/lanes$(2)_$(3).log; \
+	start=$$(date +%s.%N); \
+	$(call sim_rtl,$(1),norfork_arm_tb) +case=$(3) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	reasons=$$(verdict $$log $$status | paste -sd ',' | sed 's/,/, /g'); \
+	grep -q "^arm: lanes $(2)," $$log || reasons="$${reasons:+$$reasons, }not built with $(2) lanes"; \
+	if [ -z "$$reasons" ]; then \
+	  printf 'arm_bench: lanes %s %-6s PASS %5.1f s  %s\n' $(2) $(3) $$seconds "$$(grep -m1 '^arm:' $$log)"; \
+	else \
+	  printf 'arm_bench: lanes %s %-6s FAIL %5.1f s  %s\n' $(2) $(3) $$seconds "$$reasons"; \
+	  grep -E "^(ERROR|FATAL)|BENCH|^arm:" $$log | head -10; \
+	  exit 1; \
+	fi
+endef
+
+arm_bench: BENCH_SUMMARIES := '^arm: lanes [24], [0-9]+ frames'
+arm_bench: $(RTL) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) $(ARM_LANES4)
+	@mkdir -p $(ARM)
+	@printf '%s\n' $(RTL) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) > $(ARM)/lanes2.f
+	@printf '%s\n' $(filter-out rtl/norfork_rpt.sv,$(RTL)) $(ARM_LANES4) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) > $(ARM)/lanes4.f
+	$(call arm_run,$(ARM)/lanes2.f,2,small)
+	$(call arm_run,$(ARM)/lanes2.f,2,banks)
+	$(call arm_run,$(ARM)/lanes4.f,4,small)
+	$(call arm_run,$(ARM)/lanes4.f,4,banks)
+

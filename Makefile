@@ -200,7 +200,7 @@ early: $(BUILD)/place.def
 # routed netlist beside the layout checks, four threads or jobs a side.
 LAYOUT_CHECKS_ONLY := lock,design,slack,routing,placement,macros,grid
 
-CI_FUNCTION := function bench arm_bench gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
+CI_FUNCTION := function bench arm_bench arm_check_bad gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
 
 # each step's wall time, for the run record
 since = $$(( $$(date +%s) - $(1) ))
@@ -240,7 +240,7 @@ signoff: layout
 	$(MAKE) equiv EQUIV_STAGE=eco
 	$(MAKE) bus_flops slvt scan_shift scan_capture clock_tree check_route
 	$(MAKE) reset_x RESET_X_STAGE=eco
-	$(MAKE) bench bench_gates arm_bench gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
+	$(MAKE) bench bench_gates arm_bench arm_check_bad gate_check_bad clock_gate_check_bad fp_ge_vectors fp_ge_check fp_ge_check_bad
 	$(MAKE) views_check seam_check lef_pins mutant_proofs
 	$(MAKE) handoff
 

@@ -249,7 +249,8 @@ Bound assertions
 
 ``tb/norfork_assertions.sv`` binds checkers into the RTL for three rules that
 the ports do not show: the lane and solver clock gates stay closed while
-samples collect and open only around a pass or a solve, no SRAM is written
+samples collect (the solver's except in the two cycles after its done
+pulse) and open only around a pass or a solve, no SRAM is written
 while its logic is in reset, and the assembly's moment sum changes only on an
 edge that takes read data. They run in the second bench of the sign-off
 configuration, which repeats the ten runs of the testbench, so the sign-off
@@ -511,6 +512,16 @@ stay in the history of commit a0c6804.
    * - ``make bench_gates``
      - the runs ``workload``, ``clk_reset``, ``bus`` and ``backpressure`` on
        the routed netlist with the SRAM clock checker, by the same rule
+   * - ``make arm_bench``
+     - the cases ``small`` and ``banks`` at two and four lanes, with the first
+       own beat of every frame from the third on put on ``bus_in`` in the
+       cycle of ``fit_done``, so that the frame starts in the first armed
+       cycle while the solver gate is still open; every packet equal to the
+       model's with the assertion checkers bound, by the pass rule of ``make
+       bench``
+   * - ``make arm_check_bad``
+     - the same run of ``small`` fails with the collect check that forbids
+       an open solver gate in every ``COLLECT`` cycle
    * - ``make gate_check_bad``
      - the SRAM clock checker fails on eight bad inputs: five one-line RTL
        edits, the ungated macro clock of release 1.0, a checker bound to 17

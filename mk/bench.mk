@@ -215,7 +215,7 @@ ARM_BENCH := tb/norfork_arm_tb.sv
 ARM_CHECKS := tb/norfork_assertions.sv
 ARM_LANES4 := $(ARM)/lanes4/norfork_rpt.sv
 
-.PHONY: arm_bench
+.PHONY: arm_bench arm_check_bad
 
 $(ARM_LANES4): rtl/norfork_rpt.sv
 	@mkdir -p $(dir $@)
@@ -240,7 +240,7 @@ define arm_run
 	fi
 endef
 
-arm_bench: BENCH_SUMMARIES := '^arm: lanes [24], [0-9]+ frames'
+arm_bench arm_check_bad: BENCH_SUMMARIES := '^arm: lanes [24], [0-9]+ frames'
 arm_bench: $(RTL) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) $(ARM_LANES4)
 	@mkdir -p $(ARM)
 	@printf '%s\n' $(RTL) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) > $(ARM)/lanes2.f
@@ -250,3 +250,24 @@ arm_bench: $(RTL) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) $(ARM_LANES4)
 	$(call arm_run,$(ARM)/lanes4.f,4,small)
 	$(call arm_run,$(ARM)/lanes4.f,4,banks)
 
+# The gating checker as it stood before it accepted the solver gate's two
+# cycles after the done pulse must fail the arm bench.
+ARM_OLD_CHECKER := --edit 57 "solver_open === 1'b0 || done_history != 2'b00" "solver_open === 1'b0"
+
+arm_check_bad: $(RTL) $(SIM_MODELS) $(ARM_CHECKS) $(ARM_BENCH) scripts/rtl_copy.py
+	@mkdir -p $(BENCH_BAD)
+	@python3 scripts/rtl_copy.py $(ARM_CHECKS) $(BENCH_BAD)/solver_gate_tail_checks.sv $(ARM_OLD_CHECKER)
+	@printf '%s\n' $(RTL) $(SIM_MODELS) $(BENCH_BAD)/solver_gate_tail_checks.sv $(ARM_BENCH) > $(BENCH_BAD)/solver_gate_tail.f
+	@$(bench_verdict) \
+	log=$(BENCH_BAD)/solver_gate_tail.log; \
+	$(call sim_rtl,$(BENCH_BAD)/solver_gate_tail.f,norfork_arm_tb) +case=small +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	reasons=$$(verdict $$log 0 | paste -sd ',' | sed 's/,/, /g'); \
+	first=$$(grep -m1 -E "^ERROR: [^ ]*: solver clock gate open while samples collect" $$log); \
+	if [ -n "$$reasons" ] && [ -n "$$first" ]; then \
+	  echo "arm_check_bad: solver_gate_tail fails as it must, exit $$status, $$(grep -c '^ERROR: [^ ]*: solver clock gate open' $$log) gating errors"; \
+	  echo "  bench pass rule, exit status taken as 0: $$reasons"; \
+	else \
+	  echo "arm_check_bad: solver_gate_tail was not caught (exit $$status, pass rule: $${reasons:-pass})"; \
+	  grep -E "^(ERROR|FATAL)|BENCH|^arm:" $$log | head -10; \
+	  exit 1; \
+	fi

@@ -30,16 +30,6 @@ module norfork_gating_checks (
     end
   end
 
-  // gated while samples collect
-  always @(posedge clk) begin
-    if (reset_seen && internal_reset === 1'b0 && collecting === 1'b1) begin
-      assert (lane_open === 1'b0)
-        else $error("lane clock gate open while samples collect");
-      assert (solver_open === 1'b0)
-        else $error("solver clock gate open while samples collect");
-    end
-  end
-
   // solve window, from the start pulse to the second cycle after the done pulse
   logic       solving = 1'b0;
   logic [1:0] done_history = '0;
@@ -54,6 +44,18 @@ module norfork_gating_checks (
     end else begin
       solving      <= (solving | solve_start) & ~solve_done;
       done_history <= {done_history[0], solve_done};
+    end
+  end
+
+  // gated while samples collect. The solver gate stays open for two cycles
+  // after its done pulse, and a frame that starts in the first armed cycle
+  // collects in the second of them.
+  always @(posedge clk) begin
+    if (reset_seen && internal_reset === 1'b0 && collecting === 1'b1) begin
+      assert (lane_open === 1'b0)
+        else $error("lane clock gate open while samples collect");
+      assert (solver_open === 1'b0 || done_history != 2'b00)
+        else $error("solver clock gate open while samples collect");
     end
   end
 

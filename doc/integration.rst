@@ -190,9 +190,13 @@ on those of release 1.1, run 019). That margin belongs to the check's result and
 that the SoC must meet.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and may be driven per instance.
-An instance in clk reset forwards no bus beats, so instances below it see a
-lost frame end, which they handle as the interface description states. An
-instance in ring reset forwards nothing on the ring.
+At power-up, ``rst_n`` may rise only after ``ring_rst_n`` has been low for
+three rising ``ring_clk`` edges, because the clk domain would otherwise take
+the ring domain's unreset request and committed set as a configuration.
+From the second cycle of its internal clk reset, an instance forwards no bus
+beats, so instances below it see a lost frame end, which they handle as the
+interface description states. From the second cycle of its internal ring
+reset, it forwards nothing on the ring.
 
 Profile stream
 --------------

@@ -125,13 +125,17 @@ Pixel bus
 ---------
 
 The bus is valid-only and has no back-pressure. Every bus input sampled at
-rising ``clk`` edge n appears on the matching output after edge n+3. While
-the internal clk reset is asserted (from the second edge after ``rst_n``
-falls to the sixth after it rises) ``bus_out_valid`` is 0 and no beat is
-tapped. The other outputs then carry undefined values. Each pair owns every
-fourth beat, and the block expects its own beats at least four cycles apart.
-An own beat closer than that to the previous own beat is dropped by the tap
-and recorded in the frame's status word, and is still forwarded.
+rising ``clk`` edge n appears on the matching output after edge n+2. The
+internal clk reset is asserted from the second rising ``clk`` edge after
+``rst_n`` falls to the sixth after it rises. ``bus_out_valid`` is 0 from the
+third rising ``clk`` edge after ``rst_n`` falls until beats sampled after the
+internal reset reach the output, so a beat already in the output row may
+still leave in the first cycle of the reset. While ``bus_out_valid`` is 0 the
+other outputs carry undefined values. Each pair owns every fourth beat, and
+the block expects its own beats at least four cycles apart. An own beat
+closer than that to the previous own beat is dropped by the tap and still
+forwarded. A drop during a collection is recorded in that frame's status
+word.
 
 Profile stream
 --------------
@@ -180,7 +184,7 @@ alone.
      - samples stored in the banks this frame (0 to 8,192)
    * - 20
      - 14
-     - 1 when the tap dropped an own beat this frame
+     - 1 when the tap dropped an own beat during this frame's collection
    * - 20
      - 15
      - 0
@@ -263,8 +267,10 @@ cycle with ``ring_in_valid`` 0. When ``ring_in_valid`` falls before
 ``ring_in_last``, the packet is not executed, and the part already forwarded
 reaches the next node, which does not execute it either. Because packets have
 no gaps, the next valid byte after a cycle of valid 0 always starts a packet.
-While the ring reset is asserted the node forwards nothing and
-``ring_out_valid`` is 0, so a packet sent to or through an instance in ring
+``ring_out_valid`` is 0 from the third rising ``ring_clk`` edge after
+``ring_rst_n`` falls until bytes that arrive after the internal ring reset
+are forwarded, so a byte already in the output row may still leave in the
+first cycle of the reset. A packet sent to or through an instance in ring
 reset is lost.
 
 Register map
@@ -287,9 +293,9 @@ Commit and load
 Command 0x03 copies the configuration shadows 0x04 to 0x17 into the
 committed set and starts a request to the clk domain. It is refused while
 ``STATUS`` bit 0 or bit 1 is 1, that is while the clk domain is in reset or
-the previous commit is still pending. The committed set does not change until
-the clk domain has acknowledged it, so shadow writes after a commit never
-reach a load in progress.
+a commit or the reload is still pending. The committed set does not change
+until the clk domain has acknowledged it, so shadow writes after a commit
+never reach a load in progress.
 
 The clk domain loads a pending committed set into the active configuration
 while the intake is in ``INIT`` or ``ARMED``, that is at a frame boundary,
@@ -299,7 +305,9 @@ configuration, and the load waits for the next frame boundary. After a clk
 reset the clk domain asks the ring domain to send its committed set again,
 and stays in ``INIT`` until one has loaded. If the ring domain holds none
 (after a ring reset or at power-up), the clk domain waits for the next
-commit.
+commit, unless a ring reset meets the reload (see Requests that meet). A
+commit taken in ``INIT`` after the reload has loaded is loaded when the
+intake arms, and does not initialize the state again.
 
 Command 0x04 copies ``EGO_DIST`` into the committed ego set and starts its own
 request. It is refused while ``STATUS`` bit 0 or bit 2 is 1. The clk domain
@@ -322,6 +330,14 @@ Requests that meet
      - refused (command 0xC3), the pending set is unchanged
    * - commit during a clk reset
      - refused (command 0xC3 or 0xC4)
+   * - ring reset while a configuration or ego request is on its way to the
+       clk domain
+     - the request may still be taken when ``ring_rst_n`` falls less than
+       four ``ring_clk`` cycles before the clk domain takes it (for the
+       reload, before the internal clk reset releases), and the active
+       configuration then stays as after a ring reset alone
+   * - clk reset while an ego commit is pending
+     - the value is taken after the reset, or cleared by it
    * - shadow write after a commit that is pending
      - lands in the shadow only, the pending set is unchanged
    * - ring write to an instance in ring reset
@@ -333,7 +349,8 @@ Requests that meet
    * - a kept candidate for a full bank
      - dropped and counted in the status word
    * - own beats closer than four cycles
-     - the later beat is dropped by the tap and flagged in the status word
+     - the later beat is dropped by the tap, and flagged in the status word
+       when it falls in a collection
    * - own beat of a new frame number during a collection
      - the collection restarts with that beat, no profile for the lost frame
    * - load and first own beat of a frame in one cycle

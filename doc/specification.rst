@@ -148,8 +148,9 @@ reset once more before use, which is allowed for in every figure below.
 
 The internal reset forces every clock-gate enable on, so that gated flops see
 their reset. The clock gates of the fit lanes and of the solver are otherwise
-open only while a pass or a solve runs, so that they idle while samples
-collect. Their test enable is ``scan_en``.
+open only while a pass or a solve runs and, for the solver, the two cycles
+after it, so that they idle while samples collect. Their test enable is
+``scan_en``.
 
 Release 1.1 adds a clock gate in front of each of the 18 SRAM macros, in the
 macro's wrapper (``u_clock_gate``). Its enable is the wrapper's ``en``, the
@@ -177,8 +178,9 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clk reset alone clears the intake, the banks' fill counts, the lanes, the
-solver and the emitter, and forces ``bus_out_valid`` and ``prof_valid`` to 0.
-The active configuration is invalid until it is reloaded from the ring
+solver, the emitter, the next-ego register and the latched ego distance (0
+until the next ego commit), and forces ``bus_out_valid`` and ``prof_valid``
+to 0. The active configuration is invalid until it is reloaded from the ring
 domain's committed set. The solver then writes the initial mean and variance
 into all 19 state words before the intake leaves ``INIT``.
 
@@ -193,9 +195,12 @@ Pixel bus pipeline
 All 280 bus signals pass three flop rows: the north row next to the north
 pins, the middle row at mid-height and the south row next to the south pins. A
 beat on ``bus_in_*`` in cycle n is on ``bus_out_*`` in cycle n+3, for every bit.
-The valid bits of the three rows are cleared by the internal clk reset, so
-that no beat is forwarded or tapped while it is asserted. The other bits have
-no reset. The tap reads the north row.
+The valid bits of the three rows are cleared by the internal clk reset at the
+first edge that sees it, the third rising ``clk`` edge after ``rst_n`` falls,
+so a beat already in the output row may still leave in the first cycle of the
+reset. ``bus_out_valid`` is then 0 until beats sampled after the internal
+reset reach the output. The other bits have no reset. The tap reads the north
+row.
 
 Tap
 ---
@@ -206,9 +211,9 @@ A beat is own when ``bus_in_valid`` is 1 and ``bus_in_pair`` equals
 31:24. Luma is not used by the block. The tap keeps pixels 0, 2, 4 and 6, in
 that order, over four cycles. An own beat that arrives while the tap still
 holds pixels of the previous own beat (less than four cycles after it) is
-dropped whole, and the frame's status word records it. Such a beat changes
-nothing else: it starts no collection and counts in no row. The tap counts own
-beats in every state except ``INIT``.
+dropped whole, and when it falls in a collection the frame's status word
+records it. Such a beat changes nothing else: it starts no collection and
+counts in no row. The tap counts own beats in every state except ``INIT``.
 
 A kept pixel is passed on when all of the following hold, with the row being
 ``bus_in_row`` of its beat:
@@ -661,15 +666,18 @@ cycle later, and the intake's drain is one cycle shorter.
    * - one solve
      - 1,456 (bound 3,500)
      - 1,456 (bound 3,500)
+   * - pass control and solver sequencing, allowance a pass
+     - 70
+     - 70
    * - four passes and solves
-     - 22,388
-     - 14,308
+     - 22,668
+     - 14,588
    * - profile packet
      - 21
      - 21
    * - total against the bound
-     - 22,473 of 31,200
-     - 14,393 of 23,000
+     - 22,753 of 31,200
+     - 14,673 of 23,000
 
 The bound runs from the last road-band sample on ``bus_in`` to the last
 profile word accepted with ``prof_ready`` held high. The testbench measures it

@@ -273,3 +273,13 @@ The sign-off command's figures of its whole runs are kept in
      - 0
      - 0
      - 16,538
+   * - 029 armed-start bench, CI on commit cbe9af0 (layout of release 2.1
+       rebuilt)
+     - 2
+     - GDS
+     - +6.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 16,538

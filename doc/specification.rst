@@ -653,12 +653,15 @@ cycle later, and the intake's drain is one cycle shorter.
    * - Step
      - Cycles at 2 lanes
      - Cycles at 4 lanes
-   * - intake drain after the last road-band sample
-     - at most 64
-     - at most 64
-   * - intake drain from the close to ``fit_start``
-     - 25
-     - 25
+   * - wait for the closing beat after the last road-band sample
+     - at most 38
+     - at most 38
+   * - from the closing beat on ``bus_in`` to ``fit_start``
+     - 26
+     - 26
+   * - from ``fit_start`` to the first pass
+     - 4
+     - 4
    * - one pass on full banks (8,192 / ``LANES``, 17 of fill, last flush of
        14 x ``LANES`` words)
      - 4,096 + 17 + 28
@@ -666,27 +669,31 @@ cycle later, and the intake's drain is one cycle shorter.
    * - one solve
      - 1,456 (bound 3,500)
      - 1,456 (bound 3,500)
-   * - pass control and solver sequencing, allowance a pass
-     - 70
-     - 70
-   * - four passes and solves
-     - 22,668
-     - 14,588
+   * - between passes besides the solve (three of them at four passes)
+     - 13
+     - 13
+   * - state check, new state and hand-off after the last solve
+     - 264
+     - 264
+   * - from ``fit_start`` to the emitter's commit at four passes
+     - 22,695
+     - 14,615
    * - profile packet
      - 21
      - 21
    * - total against the bound
-     - 22,753 of 31,200
-     - 14,673 of 23,000
+     - 22,780 of 31,200
+     - 14,700 of 23,000
 
-The bound runs from the last road-band sample on ``bus_in`` to the last
-profile word accepted with ``prof_ready`` held high. The testbench measures it
-on a frame with all 16 banks full and four passes. In release 2.0 the
-workload run reports 22,742 cycles at two lanes and the four-lane build's
-workload run (``make latency4``) 14,662, against 22,691 and 14,611 in
-release 1.1: the solve's 13 added cycles, four times, less one cycle of the
-intake's drain. The table's sums are upper bounds and lie above these
-figures.
+The bound runs from the last road-band sample on ``bus_in`` to the last profile
+word accepted with ``prof_ready`` held high. The totals hold when the closing
+beat comes within 38 cycles of the last road-band sample, and each cycle it
+comes later adds one. The testbench measures it on a frame with all 16 banks
+full and four passes. In release 2.0 the workload run reports 22,742 cycles at
+two lanes and the four-lane build's workload run (``make latency4``) 14,662,
+against 22,691 and 14,611 in release 1.1: the solve's 13 added cycles, four
+times, less one cycle of the intake's drain. The table's sums are upper bounds
+and lie above these figures.
 
 Memories
 --------
